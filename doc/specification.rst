@@ -1,0 +1,561 @@
+.. ------------------------------------------------------------------
+.. specification.rst: log replay engine specification
+.. ------------------------------------------------------------------
+
+=====================================
+curlew-lre log replay engine
+=====================================
+
+1 Design
+========
+
+The log replay engine (LRE) sits between the host path of a CXL
+persistent-memory controller and one media channel. Host writes are
+appended to a circular log on the media, and the engine then walks the
+log in the background and writes each record's data to its home line.
+A record is skipped when a newer record for the same line exists. Host
+reads and writes continue while the log is walked. A chip holds two
+engines, one for each channel.
+
+The block is one flat level, ``lre``, with top module ``lre_top``. It is
+built in the ASAP7 kit and timed at SS (0.63 V, 100 C) and FF with 5% OCV.
+The core runs at 1.2 GHz from PLL A or at 800 MHz from PLL B, and the
+register port runs from the 400 MHz fabric clock.
+
+The engine holds the units below.
+
+====================  =================  ==========================================================
+Unit                  Module             Function
+====================  =================  ==========================================================
+Clocking              ``lre_clk_mux``    glitch-free PLL mux, scan clock muxes, forwarded core clock
+Resets                ``lre_reset_sync`` reset synchronizers with output forcing
+Intake                ``lre_intake``     request and read-return ports, sequence allocation,
+                                         CRC of the record, conflict queue, lookup issue
+Hash slice (x16)      ``lre_slice``      128-entry latest-version table, tracker, tag compare
+Log walker            ``lre_walker``     walk queue, pace strobe, replay lookups, log reads,
+                                         recovery walk, checkpoint of the head
+Replay datapath       ``lre_replay``     SEC-DED correction at return, line buffer, CRC-32C check,
+                                         re-encode and poison
+Media egress          ``lre_egress``     command arbitration, media ports, read-return steering
+Registers             ``lre_regs``       AHB-Lite slave, configuration and status, handshake to core
+====================  =================  ==========================================================
+
+2 Lines, records and the log
+============================
+
+2.1 Lines and ECC
+-----------------
+
+A line is one 32-byte beat of 256 data bits and 32 ECC bits. Word ``k``
+(0 to 3) is ``data[64k+63:64k]``, and its check byte is ``ecc[8k+7:8k]``.
+Line addresses are 34 bits wide.
+
+Each word is protected by a (72,64) SEC-DED code of Hsiao form. Data bit
+``i`` of a word has the column ``H[i]``, an 8-bit value. The columns are
+all 56 values of weight 3 in ascending order, followed by the eight
+smallest values of weight 5 in ascending order. Check bit ``j`` is the
+XOR of every data bit ``i`` whose column has bit ``j`` set. The syndrome
+is the received check byte XOR the check byte computed from the received
+data, and is decoded as follows.
+
+==========================  ==================================  ==================
+Syndrome                    Meaning                             Corrected word
+==========================  ==================================  ==================
+0                           no error                            data as received
+equal to ``H[i]``           data bit ``i`` in error             bit ``i`` inverted
+one bit set                 check bit in error                  data as received
+any other value             uncorrectable                       data as received
+==========================  ==================================  ==================
+
+A word is *correctable* when its syndrome falls in one of the first three
+rows. Its *corrected word* is given by the table for every syndrome, so the
+result is defined for uncorrectable words too.
+
+The poison code of a word is its computed check byte XOR ``8'hFF``. Its
+syndrome has weight 8, so every reader sees the word as uncorrectable.
+
+2.2 Records
+-----------
+
+The log is a circular region of ``LOG_SIZE`` records, a power of two from
+512 to 2^20, starting at line address ``LOG_BASE``. Record ``s`` takes two
+lines: the header at ``LOG_BASE + 2*(s mod LOG_SIZE)`` and the data beat
+at the next line. The line after the log, ``LOG_BASE + 2*LOG_SIZE``, holds
+the checkpoint. Sequence numbers are 32 bits and are compared modulo 2^32,
+so ``a`` is older than ``b`` when ``b - a``, taken as a signed 32-bit
+value, is positive.
+
+The header line is laid out as follows. Its ECC is computed like that of
+any other line.
+
+======  ===========  ========================================================
+Word    Bits         Field
+======  ===========  ========================================================
+0       33:0         home line address (0 in a checkpoint)
+0       47:34        zero
+0       63:48        marker: ``16'h5E01`` record, ``16'h5E02`` no-op,
+                     ``16'h5E03`` checkpoint
+1       31:0         sequence number (the saved head in a checkpoint)
+1       63:32        CRC-32C
+2, 3    63:0         zero
+======  ===========  ========================================================
+
+The CRC is the standard CRC-32C (Castagnoli polynomial ``0x1EDC6F41``,
+reflected, initial value and final XOR ``0xFFFFFFFF``) over 44 bytes: word
+0 of the header as eight bytes, least significant first, then the sequence
+number as four bytes, least significant first, then the 32 bytes of the
+corrected data beat, byte ``k`` being ``data[8k+7:8k]``. A no-op record and
+the checkpoint take 32 zero bytes in place of the data beat. Check value
+for the test of an implementation: the CRC of the 44 bytes 0, 1, 2, ..., 43
+is given in section 11.
+
+The data beat of a record is logged as the host sent it, with the host's
+ECC. The CRC is taken over the corrected data (section 2.1), so a
+correctable error in the host's data neither poisons the line at replay
+nor ends a recovery walk.
+
+2.3 Record kinds
+----------------
+
+A *record* carries one host write. A *no-op* record stands in for a write
+that met a hash conflict (section 4.3). It has a header and no data beat,
+and is never written home. The walker retires it without media traffic in
+normal operation, and a recovery walk passes over it. The *checkpoint*
+holds the saved head (section 6.4).
+
+3 Hash slices
+=============
+
+Slice ``i`` holds the lines whose address bits [3:0] equal ``i``. Bits
+[10:4] index its 128 entries and bits [33:11] form the 23-bit tag. The
+table is direct-mapped, so one index holds at most one line. An entry word
+is laid out as follows.
+
+======  =========================================================
+Bits    Field
+======  =========================================================
+0       valid
+23:1    tag
+55:24   sequence number of the newest unreplayed record of the line
+63:56   zero
+======  =========================================================
+
+After the core reset the slice writes every entry invalid, one a cycle,
+and accepts no lookup until it has done so (128 cycles).
+
+3.1 Lookup pipeline
+-------------------
+
+Each slice starts at most one lookup per cycle, from the foreground or
+from the walker. The stages are fixed, with edge 0 the edge at which the
+host request is taken.
+
+=====  ======  =============================================  ===============
+Stage  Edges   Work                                           Place
+=====  ======  =============================================  ===============
+S0     0-1     decode slice, allocate sequence and log         intake, north
+               address, correct data words
+S1     1-2     crossbar to the slice, arbitration with the     north to slice
+               walker, CRC of the data
+S2     2-3     macro read address, tracker index compare,      slice
+               compare with the lookup in S3, blocked-index
+               compare
+S3     3-4     macro read data, tracker select, tag compare,   slice
+               decision, table write
+S4     4-5     crossbar to the egress or the conflict queue,   slice to south
+               walk-queue push, header line built
+S5     5-6     arbitration with replay and pace, command       egress, south
+               register
+S6     6-7     command held at the port until the handshake    south
+=====  ======  =============================================  ===============
+
+The macro is read at edge 3 and returns the stored word during S3. A
+decision that changes the table is registered at edge 4, enters the
+tracker at edge 4, is written to the macro at edge 5 and lands during the
+cycle from edge 5 to edge 6. A macro read at edge 6 or later returns it.
+
+3.2 Tracker and bypass
+----------------------
+
+The tracker holds up to four table writes that have been decided but have
+not yet landed. An entry stays in the tracker through the cycle in which
+its write lands, since a read in that cycle still returns the old word.
+A lookup matches the tracker on the index alone, with the compare in S2,
+and the newest match replaces the macro word before the tag is compared.
+
+A lookup in S2 also compares its index with that of the lookup in S3.
+That lookup's decision enters the tracker at edge 4, too late for the S2
+compare, so on a match the decided word is taken from the S4 register in
+the next cycle, ahead of the tracker and the macro word. The order of
+precedence in S3 is therefore: the lookup just ahead, the newest tracker
+match, the macro word. Without this bypass a replay clear one cycle behind
+a host write to the same line would see the older word, match its number
+and erase the new write from the table.
+
+A table write stays in the tracker for two cycles and a slice decides
+at most one lookup a cycle, so at most two entries are ever in use. The
+four entries leave room for that, and an assertion checks that a fifth
+write is never needed, so the slice has no stall.
+
+3.3 Operations
+--------------
+
+A lookup carries one of four operations. The *entry* is the word after
+the bypass and tracker select.
+
+=================  ================================================  =====================================
+Operation          Decision                                          Table write
+=================  ================================================  =====================================
+host write         blocked if the index has a waiting request;       {1, tag, s} unless blocked or
+                   conflict if the entry is valid with another tag;  in conflict
+                   else accepted
+host read          blocked if the index has a waiting request;       none
+                   hit if valid with the same tag, with the entry's
+                   sequence number; else miss
+replay lookup      current if valid, same tag and the same           none
+                   sequence number; else superseded, with the
+                   entry's sequence number
+replay clear       effective if valid, same tag and the same         {0, tag, seq} if effective
+                   sequence number; else no effect
+=================  ================================================  =====================================
+
+A retry from the conflict queue is not blocked by its own queue entry or
+those behind it (section 4.3).
+
+The index of a request is *blocked* while a host request to the same
+slice and index waits in the conflict queue or is on its way there. The
+slice keeps the indices of its own waiting requests, up to eight, and
+the S3 decision also checks the lookup just ahead, whose decision is
+registered at edge 4.
+
+4 Foreground
+============
+
+4.1 Request intake
+------------------
+
+A host request is taken at a cycle in which ``fg_req_valid`` and
+``fg_req_ready`` are both high. ``fg_req_ready`` comes from a register. It
+is low in reset, before the foreground opens (section 6), while a write
+would exceed the walk queue's 512 unreplayed records or the log's
+``LOG_SIZE`` records after the saved head, while four requests wait in the
+conflict queue, and while the egress or return buffers lack room. Reads
+wait too in all these cases, because the port has one ready signal.
+
+4.2 Host write
+--------------
+
+The intake allocates the tail sequence number ``s`` and looks up the home
+line.
+
+- *Accepted*: the entry becomes {tag, ``s``}. The data beat and then the
+  header are written to the log, and a descriptor {home line, record} is
+  pushed into the walk queue. The data beat's command reaches the port 7
+  cycles after the request is taken when there is no contention; the
+  header follows, not always in the next cycle.
+- *Conflict* or *blocked*: the table is unchanged. A no-op header is
+  written at record ``s`` and a no-op descriptor is pushed, so the log and
+  the walk queue have no hole. The request moves to the conflict queue and
+  takes a new sequence number when it is retried.
+
+4.3 Conflict queue
+------------------
+
+The conflict queue holds eight host requests, reads and writes, in the
+order in which they met a conflict or a blocked index. Four entries are
+reserved for requests already in the lookup pipeline, so the intake stops
+taking requests while four wait. A waiting request becomes *eligible*
+when its index has seen an effective replay clear since it entered, or
+when it was queued only because its index was blocked and no older
+waiting request has that index. Eligible requests are retried oldest
+first, one a cycle, ahead of new requests. A retry keeps its place in the
+queue until its lookup is decided. A retried write that meets a conflict
+again stays where it was, writes another no-op record and waits for the
+next clear. Requests to one index therefore keep their order, and a
+stream of writes to the entry's own line cannot starve a waiting write,
+since those writes are queued behind it.
+
+While the queue holds a write, the walker runs at full speed whatever the
+pace, and the replay takes every media slot it can use.
+
+4.4 Host read
+-------------
+
+A read looks up its line. On a hit it reads the data line of the entry's
+record from the log, and on a miss it reads the home line. The media tag
+is ``{1'b0, fg_req_tag}``. Data and ECC are returned on the read-return
+port unchanged, in media return order, with the host's tag.
+
+4.5 Ordering
+------------
+
+Host commands reach the media port in the order in which their lookups
+were decided, so a read that follows a write to the same line returns
+that write's data. Replay commands form a second ordered stream. The two
+streams meet only at the media port, where commands to one line execute
+in the order they are accepted. The rules of sections 5.2 and 6.4 keep
+every line's accesses in the right order across the two streams.
+
+5 Replay
+========
+
+5.1 Walk queue
+--------------
+
+The walk queue holds up to 512 descriptors in two 256x64 single-port
+banks, even and odd records, with a small flop buffer so that a push and
+a pop can both complete in every cycle. A descriptor word holds the home
+line in bits [33:0] and the no-op flag in bit 34. Its sequence number is
+the walker's count, since descriptors enter and leave in record order.
+
+A descriptor is *committed* once the media port has accepted its header.
+The walker reads no record that is not committed, so a log read always
+follows the log writes of its record.
+
+5.2 Normal walk
+---------------
+
+The walk is paced by a fractional accumulator as described in
+"Controlling Timing within an FPGA", section "The Fractional Clock
+Divider". Each core cycle ``{strobe, acc[15:0]}`` takes ``acc + PACE``.
+At a strobe, or in every cycle while the conflict queue holds a write,
+the walker takes the oldest committed descriptor that it has not yet
+taken, if it has a free line-buffer slot. A strobe that finds no
+descriptor is lost.
+
+- A no-op descriptor retires with no lookup.
+- Otherwise the walker looks the line up. *Superseded*: the record
+  retires with no media traffic, and its superseding number is kept for
+  the checkpoint rule. *Current*: the walker reads the header and data
+  lines with media tags ``{1'b1, slot, beat}``.
+
+Each returned line is corrected (section 2.1) as it arrives and is stored
+in the line buffer. The replay datapath then takes records in log order.
+It checks the marker (record), the sequence number, the home line against
+the descriptor, and the CRC over the corrected fields and data. When all
+match, it writes the home line with fresh ECC on every correctable word
+and the poison code on every uncorrectable word, with the corrected data.
+When any check fails, it writes the home line with the corrected data and
+the poison code on all four words, records the line and sequence number,
+counts the error and raises its interrupt. The walk goes on in both cases.
+
+Once the media port has accepted the home write, the walker issues a
+replay clear, and the record retires when the clear has been decided in
+its slice. Home writes are issued, and records retire, in log order.
+
+5.3 Line buffer
+---------------
+
+The line buffer has 128 record slots in four 64x256 single-port banks.
+Slot ``n`` keeps its corrected header word in one bank and its corrected
+data word in another, and each word is written once by its own return,
+so returns in any order land in place. The per-word error status (clean,
+corrected, uncorrectable) of each slot is kept in flops beside the banks.
+Record ``r`` uses slot ``r mod 128``, so at most 128 records are in flight
+between the retire point and the newest record taken.
+
+6 Start, recovery and the checkpoint
+====================================
+
+6.1 Closed state
+----------------
+
+After the core reset the engine is *closed*: ``fg_req_ready`` is low, the
+walker is idle and the configuration registers can be written. Writing 1
+to ``CTRL.START`` begins a recovery walk, and the foreground opens when it
+ends. This is also how a fresh log is started, since a walk over an empty
+or cleared log ends at its first record.
+
+6.2 Recovery walk
+-----------------
+
+The walker first reads the checkpoint line. If its marker is the
+checkpoint's and its CRC matches, the walk starts at its saved head, else
+at ``LOG_HEAD``. The walker reads each record from there onwards, up to
+128 at a time, corrects both lines, and takes it when the marker is a
+record's or a no-op's, the header's sequence number is the expected one
+and the CRC matches. It writes a record home as in section 5.2 and passes
+over a no-op. The first record that fails any test is torn or stale and
+ends the log. Reads beyond it are discarded when they return.
+
+Recovery ignores the table and the pace. ``RECOVERY_END`` then holds the
+number ``e`` of the record that ended the log.
+
+6.3 End of recovery
+-------------------
+
+The new tail is ``e + LOG_SIZE``, which reuses record ``e``'s slot but
+makes every record left on the media stale, since its number no longer
+matches the slot's expected number. A second power failure therefore
+cannot replay a record that the first recovery discarded. The head and
+the saved head are set to the new tail, the checkpoint is written, and
+once the media port has accepted it the foreground opens, ``STATUS.OPEN``
+rises and the recovery-done interrupt is raised.
+
+6.4 Checkpoint of the head
+--------------------------
+
+The saved head is the last head that the media port has accepted in a
+checkpoint. The intake never allocates a number at or beyond saved head
+plus ``LOG_SIZE``, so no slot at or after the saved head is reused, and a
+recovery from the checkpoint finds every record that is not yet home.
+
+The walker writes a checkpoint when the head has moved 64 or more records
+past the saved head, or when the intake waits for the saved head. It
+takes the head ``h`` and the highest number ``m`` that has superseded a
+skipped record below ``h``, and issues the checkpoint once every header
+up to ``m`` has been accepted. A recovery from ``h`` then finds the newer
+copy of every line whose older record was skipped. The saved head takes
+``h`` when the checkpoint is accepted.
+
+7 Media egress
+==============
+
+7.1 Arbitration and pace
+------------------------
+
+The media command port carries host commands (log writes and reads) and
+replay commands (log reads, home writes and checkpoints). In each cycle
+the arbiter gives the slot to the replay when the pace strobe is high or
+the conflict queue holds a write, and otherwise to the foreground. A slot
+that its owner does not use goes to the other side. With both sides
+backlogged the replay therefore takes at least ``PACE/65536`` of the
+commands, and with ``PACE`` = 0 and no waiting write it takes only slots
+that the foreground leaves. With the media always ready and work on both
+sides, a command is issued in every cycle.
+
+7.2 Media tags and returns
+--------------------------
+
+Media tag bit 8 is 0 for a host read, with the host tag below it, and 1
+for a walker read. A host read's return goes to the read-return port,
+and a walker read's return to the line buffer. Returns may come in any
+order. ``mem_rsp_ready`` is low while the return buffers lack room.
+
+8 Clocks, modes and resets
+==========================
+
+8.1 Clocks
+----------
+
+The clocks below are fixed, and the SDC names them after their ports.
+
+=============  =========  ==========================================
+Clock          Period     Source
+=============  =========  ==========================================
+``clk_pll_a``  833.3 ps   PLL A, 1.2 GHz
+``clk_pll_b``  1250 ps    PLL B, 800 MHz, asynchronous to PLL A
+``hclk``       2500 ps    fabric, asynchronous to all others
+``scan_clk``   10000 ps   tester
+=============  =========  ==========================================
+
+The core clock is the output of ``lre_clk_mux``. Each PLL clock passes an
+integrated clock gate, and an OR joins the two gated clocks. A test mux
+after the OR selects ``scan_clk`` while ``test_mode`` is 1, and a second
+test mux gives the fabric domain ``scan_clk`` in test mode and ``hclk``
+otherwise. The core clock leaves the block on ``core_clk_out``, so that the
+neighbours on the foreground and media ports run on the same edges as the
+engine's registers.
+
+8.2 Rate switching
+------------------
+
+``rate_sel`` selects PLL A at 0 and PLL B at 1, and is asynchronous. The
+two gate enables pass a token. Each enable is a register in its own PLL
+domain, fed by a two-flop synchronizer of ``rate_sel`` and of the other
+enable. The domain that holds the token closes its gate when its
+synchronized ``rate_sel`` selects the other clock. The other domain opens
+its gate only on seeing that enable fall, whatever ``rate_sel`` is by
+then. A change of ``rate_sel`` is therefore acted on only after the
+previous hand-over has completed, and a reversal during a hand-over
+completes it and then hands the token back. After ``clk_rst_n`` PLL A
+holds the token.
+
+No high or low phase of the core clock is shorter than half the
+full-rate period, 416.65 ps, which the requirements round to 417 ps.
+Commands in flight at a switch are unaffected, but the clock stops for
+several cycles, so a switch is made with the engine drained.
+
+8.3 Modes
+---------
+
+The three modes are fixed below, and their names are used in the SDC and
+the sign-off configuration.
+
+===========  ===============================================  ==============  =============  ============
+Mode         Case analysis                                    Core clock      Setup unc.     Hold unc.
+===========  ===============================================  ==============  =============  ============
+``full``     ``test_mode`` 0, ``scan_en`` 0, mux on PLL A     ``clk_pll_a``   25 ps          8 ps
+``derated``  ``test_mode`` 0, ``scan_en`` 0, mux on PLL B     ``clk_pll_b``   38 ps          8 ps
+``shift``    ``test_mode`` 1, ``scan_en`` 1                   ``scan_clk``    300 ps         8 ps
+===========  ===============================================  ==============  =============  ============
+
+8.4 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Core and fabric logic use synchronous
+resets from the synchronizer output, since the kit's scan flops have no
+asynchronous reset. While a synchronizer output is asserted it forces
+every ready and valid output of its domain low, so no port accepts or
+offers a transfer while the logic behind it is in reset.
+
+Every reset must be held low for at least 40 ns, with the clocks of its
+domain running. That is 32 cycles of the derated core clock, 48 of the
+full-rate clock and 16 of ``hclk``, enough for the synchronous resets to
+act and for the register handshake to return to idle on both sides.
+
+==============  ===============  =================================================================
+Reset           Domain           Effect of this reset alone
+==============  ===============  =================================================================
+``clk_rst_n``   clock mux        power-on reset of the mux alone, released once both PLLs run;
+                                 PLL A then holds the token. Core and fabric state are kept.
+``core_rst_n``  core             every core register, the table, walk queue and line buffer state
+                                 are lost and the engine is closed. Requests in flight are
+                                 dropped and must be sent again after a recovery walk. The fabric
+                                 side completes any register access to the core with an ERROR
+                                 response while the core is in reset.
+``hresetn``     fabric           the AHB slave returns to idle and an access in progress is
+                                 abandoned. The core keeps running with its configuration, and a
+                                 register write already passed to the core still takes effect.
+==============  ===============  =================================================================
+
+9 Registers
+===========
+
+The registers are reached over AHB-Lite in the ``hclk`` domain and live in
+the core domain. Each access crosses by a four-phase request-acknowledge
+handshake, and the slave adds wait states until the core answers. Only
+32-bit transfers (``ahb_hsize`` = 2) are supported, and any other size
+gets an ERROR response. ``ahb_hprot``, ``ahb_hburst`` and
+``ahb_hmastlock`` are ignored. The register map is given in the interface
+specification.
+
+``LOG_BASE``, ``LOG_SIZE`` and ``LOG_HEAD`` can be written only while the
+engine is closed, and writes to them are ignored otherwise. ``PACE`` can be
+written at any time. ``ahb_irq`` is high while any enabled interrupt
+status bit is set, and is synchronized into the ``hclk`` domain.
+
+10 Test
+=======
+
+Scan uses 16 chains of muxed scan flops, stitched by location after the
+first global placement. ``scan_en`` is buffered as a tree. A lockup latch
+joins each place where a chain passes between the core and fabric trees.
+Synchronizer, reset-synchronizer and clock-mux flops stay off the chains.
+In the RTL the scan outputs are tied low and the scan inputs are unused.
+
+11 Check values
+===============
+
+These values let an implementation of the codes be checked.
+
+===================================================  ===============
+Quantity                                             Value
+===================================================  ===============
+CRC-32C of the ASCII string ``123456789``            ``0xE3069283``
+CRC-32C of the 44 bytes 0, 1, 2, ..., 43              ``0x8C580FA3``
+check byte of word ``64'h0123456789ABCDEF``          ``8'h42``
+check byte of word ``64'hFFFFFFFFFFFFFFFF``          ``8'hD8``
+check byte of word ``64'h1`` (column ``H[0]``)       ``8'h07``
+===================================================  ===============
