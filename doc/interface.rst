@@ -134,35 +134,35 @@ The registers below are 32 bits wide at word offsets in ``ahb_haddr``.
 Unlisted offsets read 0 and ignore writes, with an OKAY response. "W0"
 means that any write clears the register to zero.
 
-=======  ==================  ======  ============  ==================================================
-Offset   Name                Access  Reset         Function
-=======  ==================  ======  ============  ==================================================
-0x000    ``ID``              RO      0x4C524501    identification
-0x004    ``CTRL``            W       0             bit 0 ``START``: writing 1 while closed starts the
-                                                   recovery walk; reads 0
-0x008    ``STATUS``          RO      0             bit 0 ``OPEN``, bit 1 ``RECOVERING``, bit 2
-                                                   ``WALK_EMPTY`` (head equals tail), bit 3
-                                                   ``CONFLICT_WAITING``, bit 4 ``CHECKPOINT_FOUND``
-0x00C    ``PACE``            RW      0             bits 15:0, added to the pace accumulator each cycle
-0x010    ``LOG_BASE_LO``     RW      0             bits 31:0 of ``LOG_BASE``; writable while closed
-0x014    ``LOG_BASE_HI``     RW      0             bits 1:0 hold bits 33:32 of ``LOG_BASE``
-0x018    ``LOG_SIZE``        RW      9             bits 4:0, log2 of ``LOG_SIZE``; values outside 9 to
-                                                   20 are taken as 9
-0x01C    ``LOG_HEAD``        RW      0             recovery start when no checkpoint is found
-0x020    ``HEAD``            RO      0             oldest record not retired
-0x024    ``TAIL``            RO      0             next sequence number to allocate
-0x028    ``SAVED_HEAD``      RO      0             head held by the last accepted checkpoint
-0x02C    ``CRC_ERRORS``      RO, W0  0             records written home poisoned, saturating
-0x030    ``CRC_ERR_ADDR_LO`` RO      0             bits 31:0 of the last such record's home line
-0x034    ``CRC_ERR_ADDR_HI`` RO      0             bits 1:0 hold bits 33:32
-0x038    ``CRC_ERR_SEQ``     RO      0             the last such record's sequence number
-0x03C    ``ECC_CORRECTED``   RO, W0  0             words corrected on walker returns, saturating
-0x040    ``ECC_POISONED``    RO, W0  0             words written home under the poison code,
-                                                   saturating
-0x044    ``IRQ_STATUS``      W1C     0             bit 0 CRC error, bit 1 recovery done, bit 2 poison
-0x048    ``IRQ_ENABLE``      RW      0             bits 2:0 enable the status bits onto ``ahb_irq``
-0x04C    ``RECOVERY_END``    RO      0             number of the record that ended the last recovery
-=======  ==================  ======  ============  ==================================================
+=======  ====================  ======  ============  ==================================================
+Offset   Name                  Access  Reset         Function
+=======  ====================  ======  ============  ==================================================
+0x000    ``ID``                RO      0x4C524501    identification
+0x004    ``CTRL``              W       0             bit 0 ``START``: writing 1 while closed starts the
+                                                     recovery walk; reads 0
+0x008    ``STATUS``            RO      0             bit 0 ``OPEN``, bit 1 ``RECOVERING``, bit 2
+                                                     ``WALK_EMPTY`` (head equals tail), bit 3
+                                                     ``CONFLICT_WAITING``, bit 4 ``CHECKPOINT_FOUND``
+0x00C    ``PACE``              RW      0             bits 15:0, added to the pace accumulator each cycle
+0x010    ``LOG_BASE_LO``       RW      0             bits 31:0 of ``LOG_BASE``; writable while closed
+0x014    ``LOG_BASE_HI``       RW      0             bits 1:0 hold bits 33:32 of ``LOG_BASE``
+0x018    ``LOG_SIZE``          RW      9             bits 4:0, log2 of ``LOG_SIZE``; values outside 9 to
+                                                     20 are taken as 9
+0x01C    ``LOG_HEAD``          RW      0             recovery start when no checkpoint is found
+0x020    ``HEAD``              RO      0             oldest record not retired
+0x024    ``TAIL``              RO      0             next sequence number to allocate
+0x028    ``SAVED_HEAD``        RO      0             head held by the last accepted checkpoint
+0x02C    ``CRC_ERRORS``        RO, W0  0             records written home poisoned, saturating
+0x030    ``CRC_ERR_ADDR_LO``   RO      0             bits 31:0 of the last such record's home line
+0x034    ``CRC_ERR_ADDR_HI``   RO      0             bits 1:0 hold bits 33:32
+0x038    ``CRC_ERR_SEQ``       RO      0             the last such record's sequence number
+0x03C    ``ECC_CORRECTED``     RO, W0  0             words corrected on walker returns, saturating
+0x040    ``ECC_POISONED``      RO, W0  0             words written home under the poison code,
+                                                     saturating
+0x044    ``IRQ_STATUS``        W1C     0             bit 0 CRC error, bit 1 recovery done, bit 2 poison
+0x048    ``IRQ_ENABLE``        RW      0             bits 2:0 enable the status bits onto ``ahb_irq``
+0x04C    ``RECOVERY_END``      RO      0             number of the record that ended the last recovery
+=======  ====================  ======  ============  ==================================================
 
 An access takes effect in the core once, in the order of the AHB
 transfers. A read returns the value in the core when the handshake reaches

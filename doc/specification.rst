@@ -24,21 +24,21 @@ register port runs from the 400 MHz fabric clock.
 
 The engine holds the units below.
 
-====================  =================  ==========================================================
-Unit                  Module             Function
-====================  =================  ==========================================================
-Clocking              ``lre_clk_mux``    glitch-free PLL mux, scan clock muxes, forwarded core clock
-Resets                ``lre_reset_sync`` reset synchronizers with output forcing
-Intake                ``lre_intake``     request and read-return ports, sequence allocation,
-                                         CRC of the record, conflict queue, lookup issue
-Hash slice (x16)      ``lre_slice``      128-entry latest-version table, tracker, tag compare
-Log walker            ``lre_walker``     walk queue, pace strobe, replay lookups, log reads,
-                                         recovery walk, checkpoint of the head
-Replay datapath       ``lre_replay``     SEC-DED correction at return, line buffer, CRC-32C check,
-                                         re-encode and poison
-Media egress          ``lre_egress``     command arbitration, media ports, read-return steering
-Registers             ``lre_regs``       AHB-Lite slave, configuration and status, handshake to core
-====================  =================  ==========================================================
+====================  ====================  ============================================================
+Unit                  Module                Function
+====================  ====================  ============================================================
+Clocking              ``lre_clk_mux``       glitch-free PLL mux, scan clock muxes, forwarded core clock
+Resets                ``lre_reset_sync``    reset synchronizers with output forcing
+Intake                ``lre_intake``        request and read-return ports, sequence allocation,
+                                            CRC of the record, conflict queue, lookup issue
+Hash slice (x16)      ``lre_slice``         128-entry latest-version table, tracker, tag compare
+Log walker            ``lre_walker``        walk queue, pace strobe, replay lookups, log reads,
+                                            recovery walk, checkpoint of the head
+Replay datapath       ``lre_replay``        SEC-DED correction at return, line buffer, CRC-32C check,
+                                            re-encode and poison
+Media egress          ``lre_egress``        command arbitration, media ports, read-return steering
+Registers             ``lre_regs``          AHB-Lite slave, configuration and status, handshake to core
+====================  ====================  ============================================================
 
 2 Lines, records and the log
 ============================
@@ -107,7 +107,7 @@ number as four bytes, least significant first, then the 32 bytes of the
 corrected data beat, byte ``k`` being ``data[8k+7:8k]``. A no-op record and
 the checkpoint take 32 zero bytes in place of the data beat. Check value
 for the test of an implementation: the CRC of the 44 bytes 0, 1, 2, ..., 43
-is given in section 11.
+is given in section 13.
 
 The data beat of a record is logged as the host sent it, with the host's
 ECC. The CRC is taken over the corrected data (section 2.1), so a
@@ -545,7 +545,118 @@ joins each place where a chain passes between the core and fabric trees.
 Synchronizer, reset-synchronizer and clock-mux flops stay off the chains.
 In the RTL the scan outputs are tied low and the scan inputs are unused.
 
-11 Check values
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is sized for the routed design. Utilization is the area of
+standard cells and macros over the core area less the PLL keep-out, and
+is 62% when routed. The width is 1.6 times the height, so that the two
+ports of about 630 pins lie along the long north and south edges and the
+crossbar spans the short side. The keep-out takes a fifth of the width by
+a quarter of the height, which is 5% of the core.
+
+The core area follows from the cell area as below, with the synthesized
+cell area grown by 15% for scan, the clock tree, timing repair and hold
+buffers.
+
+.. math::
+
+   A_{core} = \frac{1.15\,A_{cells} + A_{macros}}{0.62 \times 0.95},
+   \qquad H = \sqrt{A_{core}/1.6}, \qquad W = 1.6\,H
+
+The macros take 12,122 um2, as the table below gives. With the plan's
+first estimate of 12,300 um2 of synthesized cells this gives a core of
+about 44,600 um2, or 267 by 167 um. The floorplan script derives the
+outline from the synthesized netlist, and the outline is frozen from the
+first routed design.
+
+===================  =====  =================  ===========
+Macro                Count  Size (um)          Area (um2)
+===================  =====  =================  ===========
+fakeregfile_128x64   16     8.360 x 33.600     4,494
+fakeram_256x64       2      16.720 x 42.000    1,404
+fakeram7_64x256      4      33.250 x 46.800    6,224
+Total                22                        12,122
+===================  =====  =================  ===========
+
+11.2 Arrangement
+----------------
+
+The units are arranged from north to south in the order of the data
+flow. The intake and read-return band lies under the north edge. The
+two rows of eight slice macros lie across the middle, with the tracker
+and compare logic of each slice in a channel of about 6 um at its macro's
+pin edge, and a central strip left in each row for the foreground data
+buses that run north to south. The walker, the replay datapath and the
+media egress band lie below the rows. The walk-queue macros and two
+line-buffer macros stand at the west side, and the other two line-buffer
+macros at the east side, each with a channel of about 12 um at its pin
+edge facing the interior. Every macro is placed R0 or MY, since all
+their pins lie on one edge (M4), so that each pin edge faces open logic.
+The floorplan script finds macros by master and instance name and
+derives every position from the die size.
+
+The clock pins, ``clk_rst_n``, ``core_rst_n``, ``rate_sel`` and
+``core_clk_out`` lie on the west edge just above the keep-out, and
+``lre_clk_mux`` is placed at the keep-out's northeast corner. The
+``fg_*`` pins lie over the middle of the north edge, the ``mem_*`` pins on
+the south edge east of the keep-out, and the AHB and scan pins on the
+east edge. Signals use M1 to M7.
+
+11.3 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps that also reach the
+macros' M4 supply pins, and straps on M7 to M9, which are the block's
+supply pins. Over the keep-out nothing is drawn below M6. Static IR drop
+is at most 2% of the supply on each rail at the full-rate workload, with
+4, 5 and 7 mW for each 128x64, 256x64 and 64x256 macro (estimates). The
+block is one flat level, so the whole 2% is its own, and the chip's grid
+above the straps is not part of this budget.
+
+12 Clock tree and timing budget
+===============================
+
+12.1 Insertion delay and skew
+-----------------------------
+
+One clock tree serves both rates, rooted at the mux beside the keep-out.
+The insertion budget at SS, from the PLL pins, is shared as below.
+
+==========================================  ===========
+Part                                        Budget (ps)
+==========================================  ===========
+port buffer, clock gate, OR and test mux    130
+trunk from the mux to the slice rows, tree  240
+margin                                      10
+limit                                       380
+==========================================  ===========
+
+This needs LVT or SLVT clock cells, clock wires on M5 and above, and a
+placed trunk from the mux to the centre of the slice rows. Skew is at
+most 60 ps in both functional modes. The macros' clock pins hang on the
+register tree and are clocked somewhat early within the skew limit, which
+meets their 50 ps input hold with fewer buffers and helps the slice read
+stage.
+
+12.2 Stage budget
+-----------------
+
+At full rate and SS a stage has 833.3 ps, less 25 ps of uncertainty,
+about 97 ps of clock-to-output of an RVT scan flop, 20 ps of setup and 5%
+OCV on the rest, which leaves about 655 ps of logic and wire. The binding
+stage is S3: the macro's 218 ps read delay with its 10% derate (240 ps),
+the tracker select and the tag compare must fit in about 430 ps with the
+slice's local skew. Stages that end at a macro input carry its 55 ps setup
+and any hold buffers. The crossbar stages S1 and S4 have a full cycle for
+up to 170 um of wire. Port registers sit next to their pins, so an input
+has 475 ps inside the block at full rate on the foreground ports and
+391 ps on the media ports, less the port buffer.
+
+13 Check values
 ===============
 
 These values let an implementation of the codes be checked.
@@ -554,7 +665,7 @@ These values let an implementation of the codes be checked.
 Quantity                                             Value
 ===================================================  ===============
 CRC-32C of the ASCII string ``123456789``            ``0xE3069283``
-CRC-32C of the 44 bytes 0, 1, 2, ..., 43              ``0x8C580FA3``
+CRC-32C of the 44 bytes 0, 1, 2, ..., 43             ``0x8C580FA3``
 check byte of word ``64'h0123456789ABCDEF``          ``8'h42``
 check byte of word ``64'hFFFFFFFFFFFFFFFF``          ``8'hD8``
 check byte of word ``64'h1`` (column ``H[0]``)       ``8'h07``
