@@ -1,0 +1,158 @@
+.. ------------------------------------------------------------------
+.. design_review.rst: review findings with their fixes and tests
+.. ------------------------------------------------------------------
+
+==========================
+Design review of the plan
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed twice before the RTL was written, each time by
+working concrete cases through it. Every finding below held for the plan.
+Its fix is now part of the specification, and the last column names the
+testbench run, model or flow run that covers it. Testbench runs are named
+by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Writes of two lines on one index at edges 0 and 1: the second read
+       the macro before the first landed, missed the tracker on its tag and
+       overwrote the entry. A replay clear held in the tracker sent a read
+       home one round trip early.
+     - serious
+     - Tracker matches on the index alone, the newest match replaces the
+       macro word, entries stay through their landing cycle, a clear enters
+       only after the home write is accepted (specification 3.2).
+     - ``hazards``; slice pipeline model
+   * - R2
+     - Header and data returns wrote one line-buffer word each, and the
+       later overwrote the other's bits, so clean records failed the CRC.
+     - serious
+     - Each line is corrected as it returns and stored once in its own bank;
+       per-word status in flops (specification 5.3).
+     - ``random``; ``errors``
+   * - R3
+     - Host writes cannot run at one beat per cycle, since each costs two
+       media beats when logged.
+     - serious
+     - Rates stated per port; reads run at one beat per cycle, the media
+       command port issues in every cycle under a mixed load.
+     - ``readstream``; ``workload``
+   * - R4
+     - A hash conflict held all host traffic for hundreds of cycles.
+     - serious
+     - Conflict queue that others pass, requests to a waiting index queue
+       behind, replay takes every slot while a write waits (4.3).
+     - ``conflicts``
+   * - R5
+     - A descriptor of 66 bits did not fit the 64-bit walk-queue word.
+     - serious
+     - The descriptor holds the line and flags, its number is the walker's
+       count (5.1).
+     - ``fill``
+   * - R6
+     - A CRC stop halted the walk and, with it, the foreground for good.
+     - serious
+     - The record is written home poisoned, cleared, counted and reported,
+       and the walk goes on (5.2).
+     - ``errors``
+   * - R7
+     - The CRC was checked before correction, so one correctable bit ended
+       recovery and dropped every later record.
+     - serious
+     - Both lines are corrected before the CRC (5.2, 6.2).
+     - ``recovery``
+   * - R8
+     - The core reset also stopped the clock mux, so synchronous resets never
+       acted.
+     - serious
+     - Separate ``clk_rst_n`` for the mux; the synchronizer output forces
+       ready and valid outputs low (8.4).
+     - ``resets``
+   * - R9
+     - A reversal of ``rate_sel`` during a hand-over opened both gates.
+     - serious
+     - Token passing: a gate opens only on seeing the other close (8.2).
+     - ``ratesw``; clock-mux unit bench
+   * - R10
+     - Re-encoding cleaned uncorrectable words.
+     - serious
+     - Only correctable words get fresh ECC, others the poison code (5.2).
+     - ``errors``
+   * - R11
+     - The clock mux budget of 60 ps was infeasible.
+     - serious
+     - 130 ps for the mux path and 240 ps for trunk and tree (12.1).
+     - trial clock tree at placement; routed sign-off runs
+   * - R12
+     - The outline was sized from synthesized area.
+     - serious
+     - Core sized for routed area, utilization script on every run (11.1).
+     - utilization check at placement and routing
+   * - R13
+     - The stage budget used a fast-corner clock-to-output.
+     - minor
+     - Budget restated with 97 ps and the macro setup (12.2).
+     - first placed timing report
+   * - R14
+     - 417 ps exceeds half the full-rate period, so a literal check fails
+       every ordinary phase.
+     - minor
+     - Phases held to 416.65 ps at 0.1 ps resolution (8.2).
+     - clock-mux unit bench
+   * - R15
+     - A write to B conflicted with {A, 5} and waited. A write to A took
+       number 11 and passed. The walker then met number 10, which was never
+       logged, records retire in order, so 11 never replayed and B never
+       retried.
+     - serious
+     - A conflicting write leaves a no-op record under its number and takes
+       a new number at its retry, and later requests to the index queue
+       behind it (2.3, 4.2, 4.3).
+     - ``conflicts``; message model
+   * - R16
+     - A clear one cycle behind a host write to the same line compared in S2
+       before the write entered the tracker, matched the old number and
+       erased the new write from the table.
+     - serious
+     - S2 also compares with the lookup in S3 and takes its decided word
+       first (3.2).
+     - ``hazards``; slice pipeline model, with the bypass removed as a check
+   * - R17
+     - Nothing saved the head on the media, so recovery started from a stale
+       head over reused slots, and an exact head could pass a record whose
+       superseding header had not yet reached the media.
+     - serious
+     - Checkpoint line with the saved head, no slot reuse at or after it, and
+       a checkpoint only once every superseding header is accepted (6.4).
+     - ``fill``; ``recovery``; message model
+   * - R18
+     - A second recovery replayed a complete record that the first recovery
+       had discarded beyond a torn one.
+     - serious
+     - The new tail is the end plus ``LOG_SIZE``, which makes old records
+       stale, and is saved in a checkpoint before the foreground opens (6.3).
+     - ``recovery``; message model
+   * - R19
+     - The neighbours had no way to share the muxed clock, so a neighbour's
+       own mux could restart first and send a write that the engine missed.
+     - serious
+     - The core clock leaves on ``core_clk_out`` (8.1).
+     - ``ratesw``, with the bench's neighbour on ``core_clk_out``
+   * - R20
+     - A correctable error in host write data was logged with a CRC over the
+       raw bits, then failed the CRC at replay and ended recovery.
+     - serious
+     - The CRC is taken over the corrected data at the intake as at replay
+       (2.2).
+     - ``errors``; ``recovery``

@@ -1,0 +1,477 @@
+# ------------------------------------------------------------------
+# test_lre_model.py: unit tests of the engine reference model
+# ------------------------------------------------------------------
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from lre_model import (  # noqa: E402
+    CLEAN, CORRECTED, UNCORRECTABLE, IRQ_CRC, IRQ_POISON, IRQ_RECOVERY, MARKER_CHECKPOINT,
+    MARKER_NOOP, MARKER_RECORD, REGISTERS, Engine, HostRequest, Media, check_byte, crc32c,
+    decode_line, decode_word, drain, encode_line, header_line, home_data, line_value,
+    open_engine, parse_header, poison_byte, power_cycle, read_request, record_crc,
+    split_line, write_request)
+
+LOG_BASE = 0x1000000
+
+
+def same_index(line, way):
+    return line | way << 11
+
+
+def log_line(seq, beat):
+    return LOG_BASE + 2 * (seq % 512) + beat
+
+
+def headers(engine, kind):
+    return [command for command in engine.media.accepted if command.kind == kind]
+
+
+# ==================================================================
+# Codes
+# ==================================================================
+
+class CodeTest(unittest.TestCase):
+
+    def test_check_values(self):
+        self.assertEqual(crc32c(b"123456789"), 0xE3069283)
+        self.assertEqual(crc32c(bytes(range(44))), 0x8C580FA3)
+        self.assertEqual(check_byte(0x0123456789ABCDEF), 0x42)
+        self.assertEqual(check_byte(0xFFFFFFFFFFFFFFFF), 0xD8)
+        self.assertEqual(check_byte(0x1), 0x07)
+
+    def test_single_and_double_errors(self):
+        word = 0x0123456789ABCDEF
+        check = check_byte(word)
+        for bit in range(64):
+            self.assertEqual(decode_word(word ^ 1 << bit, check), (word, CORRECTED))
+        for bit in range(8):
+            self.assertEqual(decode_word(word, check ^ 1 << bit), (word, CORRECTED))
+        for first in range(0, 64, 7):
+            for second in range(first + 1, 64, 5):
+                damaged = word ^ 1 << first ^ 1 << second
+                self.assertEqual(decode_word(damaged, check)[1], UNCORRECTABLE)
+        self.assertEqual(decode_word(word, poison_byte(word))[1], UNCORRECTABLE)
+
+    def test_record_byte_order(self):
+        home = 0x3_0000_1234
+        seq = 0x01020304
+        data = int.from_bytes(bytes(range(100, 132)), "little")
+        line, ecc = header_line(MARKER_RECORD, home, seq, data)
+
+        # Word 0, then the number, then the data beat, least significant byte first
+        word0 = home | MARKER_RECORD << 48
+        stream = (list(word0.to_bytes(8, "little")) + [4, 3, 2, 1] + list(range(100, 132)))
+        self.assertEqual(line >> 64 & 0xFFFFFFFF, seq)
+        self.assertEqual(line >> 96 & 0xFFFFFFFF, crc32c(bytes(stream)))
+        self.assertEqual(line >> 128, 0)
+        self.assertEqual(line >> 34 & 0x3FFF, 0)
+        self.assertEqual(decode_line(line, ecc), (line, [CLEAN] * 4))
+
+        fields = parse_header(line)
+        self.assertEqual((fields.marker, fields.home, fields.seq), (MARKER_RECORD, home, seq))
+        self.assertTrue(fields.crc_matches(data))
+        self.assertEqual(record_crc(MARKER_NOOP << 48, 7, 0),
+                         crc32c(bytes([0] * 6 + [0x02, 0x5E, 7, 0, 0, 0] + [0] * 32)))
+
+
+# ==================================================================
+# Line order
+# ==================================================================
+
+class OrderTest(unittest.TestCase):
+
+    def test_same_line_order(self):
+        engine = Engine()
+        open_engine(engine, pace=0x2000)
+        line = 0x123
+        engine.host_queue.extend([write_request(line, line_value(1)), read_request(line, 1),
+                                  write_request(line, line_value(2)), read_request(line, 2),
+                                  write_request(line, line_value(3))])
+        drain(engine)
+        engine.host_queue.append(read_request(line, 3))
+        drain(engine)
+
+        self.assertEqual([(tag, data) for tag, data, _ in engine.host_returns],
+                         [(1, line_value(1)), (2, line_value(2)), (3, line_value(3))])
+        self.assertEqual(home_data(engine, line), (line_value(3), [CLEAN] * 4))
+        self.assertEqual(engine.stats["superseded"], 2)
+        self.assertEqual(engine.table, {})
+
+    def test_read_before_write_returns_old_data(self):
+        engine = Engine()
+        line = 0x456
+        engine.media.store[line] = (line_value(9), encode_line(line_value(9)))
+        open_engine(engine, pace=0x8000)
+        engine.host_queue.extend([read_request(line, 5), write_request(line, line_value(10))])
+        drain(engine)
+        self.assertEqual(engine.host_returns[0][:2], (5, line_value(9)))
+        self.assertEqual(home_data(engine, line)[0], line_value(10))
+
+    def test_data_beat_goes_before_header(self):
+        engine = Engine()
+        open_engine(engine, pace=0)
+        engine.host_queue.append(write_request(0x9, line_value(4)))
+        engine.run(10)
+        kinds = [command.kind for command in engine.media.accepted if command.seq == engine.tail - 1]
+        self.assertEqual(kinds[-2:], ["data", "header"])
+
+    def test_out_of_order_returns(self):
+        engine = Engine(Media(return_latency=6, return_order="newest"))
+        open_engine(engine, pace=0xFFFF)
+        for number in range(40):
+            engine.host_queue.append(write_request(0x200 + number, line_value(number + 1)))
+        drain(engine)
+        for number in range(40):
+            self.assertEqual(home_data(engine, 0x200 + number)[0], line_value(number + 1))
+        self.assertEqual(engine.crc_errors, 0)
+
+
+# ==================================================================
+# Conflicts
+# ==================================================================
+
+class ConflictTest(unittest.TestCase):
+
+    def test_conflict_and_retry(self):
+        engine = Engine()
+        open_engine(engine, pace=0)
+        first = engine.tail
+        line_a = 0x25
+        line_b = same_index(line_a, 1)
+        line_c = 0x26
+        engine.host_queue.extend([write_request(line_a, line_value(1)),
+                                  write_request(line_b, line_value(2)),
+                                  write_request(line_a, line_value(3)),
+                                  read_request(line_b, 7),
+                                  write_request(line_c, line_value(4))])
+        engine.run(6)
+
+        # Other indices pass the waiting requests
+        self.assertEqual([waiting.reason for waiting in engine.conflict_queue],
+                         ["conflict", "blocked", "blocked"])
+        self.assertEqual(engine.table[split_line(line_c)[0]], (0, first + 3))
+
+        engine.run_until(lambda: not engine.conflict_queue and engine.host_returns)
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        drain(engine)
+
+        noops = [command.seq - first for command in headers(engine, "noop")]
+        records = [(command.seq - first, command.home) for command in headers(engine, "header")]
+        self.assertEqual(noops, [1, 2, 5])
+        self.assertEqual(records, [(0, line_a), (3, line_c), (4, line_b), (6, line_a)])
+        self.assertEqual([command.seq - first for command in engine.media.accepted
+                          if command.kind in ("header", "noop")], list(range(7)))
+        self.assertEqual(engine.host_returns[0][:2], (7, line_value(2)))
+        self.assertEqual(home_data(engine, line_a)[0], line_value(3))
+        self.assertEqual(home_data(engine, line_b)[0], line_value(2))
+        self.assertEqual(home_data(engine, line_c)[0], line_value(4))
+
+    def test_conflict_queue_full(self):
+        engine = Engine()
+        open_engine(engine, pace=0)
+        engine.host_queue.append(write_request(0x30, line_value(1)))
+        engine.run(3)
+        engine.media.ready = lambda cycle: False
+        for way in range(1, 6):
+            engine.host_queue.append(write_request(same_index(0x30, way), line_value(way + 1)))
+        engine.run(20)
+        self.assertEqual(len(engine.conflict_queue), 4)
+        self.assertFalse(engine.fg_req_ready())
+        self.assertEqual(len(engine.host_queue), 1)
+
+        engine.media.ready = lambda cycle: True
+        engine.reg_write(REGISTERS["PACE"], 0x4000)
+        drain(engine)
+        for way in range(6):
+            self.assertEqual(home_data(engine, same_index(0x30, way))[0], line_value(way + 1))
+
+
+# ==================================================================
+# Walk queue, log limit, checkpoint and wrap
+# ==================================================================
+
+class LimitTest(unittest.TestCase):
+
+    def test_walk_queue_full_and_pace_zero(self):
+        engine = Engine()
+        open_engine(engine, log_size_code=10, pace=0)
+        for number in range(513):
+            engine.host_queue.append(write_request(number, line_value(number + 1)))
+        engine.run(3000)
+        self.assertEqual(engine.tail - engine.head, 512)
+        self.assertFalse(engine.fg_req_ready())
+        self.assertEqual(len(engine.host_queue), 1)
+
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        drain(engine)
+        self.assertEqual(home_data(engine, 512)[0], line_value(513))
+
+    def test_log_full_forces_checkpoint(self):
+        engine = Engine()
+        open_engine(engine, pace=0x8000)
+        for number in range(10):
+            engine.host_queue.append(write_request(number, line_value(number + 1)))
+        drain(engine)
+        engine.reg_write(REGISTERS["PACE"], 0)
+        saved = engine.saved_head
+        self.assertEqual(engine.head - saved, 10)
+
+        for number in range(10, 600):
+            engine.host_queue.append(write_request(number, line_value(number + 1)))
+        engine.run_until(lambda: engine.saved_head != saved, 5000)
+        self.assertEqual(engine.saved_head, saved + 10)
+        engine.run(100)
+        self.assertEqual(engine.tail - engine.saved_head, 512)
+        self.assertEqual(engine.tail - engine.head, 512)
+        self.assertEqual(len(engine.host_queue), 590 - 512)
+
+    def test_checkpoint_and_wrap(self):
+        rng = random.Random(3)
+        engine = Engine(Media(return_order="random", seed=3, return_latency=4))
+        open_engine(engine, pace=0x6000)
+        start = engine.tail
+        lines = [same_index(rng.randrange(16), rng.randrange(3)) for _ in range(24)]
+        latest = {}
+        expected_reads = []
+        for number in range(1500):
+            line = rng.choice(lines)
+            if rng.random() < 0.2:
+                engine.host_queue.append(read_request(line, number & 0xFF))
+                expected_reads.append((number & 0xFF, latest.get(line, 0)))
+            else:
+                latest[line] = line_value(number + 1)
+                engine.host_queue.append(write_request(line, latest[line]))
+        drain(engine, 400000)
+
+        self.assertGreater(engine.tail - start, 3 * 512)
+        self.assertGreater(engine.stats["checkpoints"], 20)
+        self.assertEqual(sorted((tag, data) for tag, data, _ in engine.host_returns),
+                         sorted(expected_reads))
+        for line, value in latest.items():
+            self.assertEqual(home_data(engine, line)[0], value)
+        checkpoint = parse_header(home_data(engine, LOG_BASE + 2 * 512)[0])
+        self.assertEqual((checkpoint.marker, checkpoint.seq), (MARKER_CHECKPOINT, engine.saved_head))
+
+
+# ==================================================================
+# Recovery
+# ==================================================================
+
+class RecoveryTest(unittest.TestCase):
+
+    def logged_engine(self, values, pace=0):
+        media = Media(hold_writes=True)
+        engine = Engine(media)
+        open_engine(engine, pace=pace)
+        media.settle()
+        first = engine.tail
+        for line, value in values:
+            engine.host_queue.append(write_request(line, value))
+        engine.run_until(lambda: engine.header_next == first + len(values))
+        return engine, first
+
+    def test_torn_record_with_single_bit_errors_before_it(self):
+        values = [(0x500 + number, line_value(number + 1)) for number in range(8)]
+        engine, first = self.logged_engine(values)
+        torn = first + 5
+        power_cycle(engine, lost=lambda command: command.kind == "data" and command.seq == torn)
+        engine.media.flip(log_line(first + 1, 0), data_bits=[70])
+        engine.media.flip(log_line(first + 2, 1), data_bits=[3])
+        engine.media.flip(log_line(first + 3, 1), ecc_bits=[12])
+
+        open_engine(engine)
+        self.assertEqual(engine.reg_read(REGISTERS["RECOVERY_END"]), torn)
+        self.assertEqual(engine.reg_read(REGISTERS["ECC_CORRECTED"]), 3)
+        self.assertEqual(engine.crc_errors, 0)
+        self.assertEqual(engine.tail, torn + 512)
+        self.assertEqual(engine.saved_head, torn + 512)
+        self.assertTrue(engine.reg_read(REGISTERS["STATUS"]) & 0x10)
+        self.assertTrue(engine.reg_read(REGISTERS["IRQ_STATUS"]) & IRQ_RECOVERY)
+        for line, value in values[:5]:
+            self.assertEqual(home_data(engine, line), (value, [CLEAN] * 4))
+        for line, _ in values[5:]:
+            self.assertEqual(home_data(engine, line)[0], 0)
+
+    def test_stale_record_ends_log_after_wrap(self):
+        engine = Engine()
+        open_engine(engine, pace=0x3000)
+        latest = {}
+        for number in range(700):
+            line = 0x600 + number % 50
+            latest[line] = line_value(number + 1)
+            engine.host_queue.append(write_request(line, latest[line]))
+        engine.run_until(lambda: not engine.host_queue and not engine.host_commands, 20000)
+        tail = engine.tail
+        self.assertLess(engine.head, tail)
+
+        power_cycle(engine)
+        open_engine(engine)
+        self.assertEqual(engine.recovery_end, tail)
+        for line, value in latest.items():
+            self.assertEqual(home_data(engine, line)[0], value)
+
+    def test_lost_checkpoint_starts_at_log_head(self):
+        engine, first = self.logged_engine([(0x700, line_value(1))])
+        power_cycle(engine)
+        engine.media.flip(LOG_BASE + 2 * 512, data_bits=[64, 65])
+        open_engine(engine, log_head=first)
+        self.assertFalse(engine.reg_read(REGISTERS["STATUS"]) & 0x10)
+        self.assertEqual(engine.recovery_end, first + 1)
+        self.assertEqual(home_data(engine, 0x700)[0], line_value(1))
+
+    def test_second_power_failure_after_recovery(self):
+        # Record e is torn and e + 1 is complete. After the first recovery
+        # ends the log at e, e + 1 must stay stale for the second one.
+        line_a, line_b = 0x40, 0x41
+        engine, first = self.logged_engine([(line_a, line_value(1)), (line_b, line_value(2))])
+        power_cycle(engine, lost=lambda command: command.kind == "data" and command.seq == first)
+        open_engine(engine)
+        self.assertEqual(engine.recovery_end, first)
+        self.assertEqual(home_data(engine, line_b)[0], 0)
+        engine.media.settle()
+
+        engine.host_queue.append(write_request(line_b, line_value(3)))
+        engine.run_until(lambda: engine.header_next == engine.saved_head + 1)
+        power_cycle(engine)
+        open_engine(engine)
+        self.assertEqual(home_data(engine, line_b)[0], line_value(3))
+        self.assertEqual(engine.recovery_end, engine.tail - 512)
+
+    def test_random_power_failures(self):
+        # Every write whose header the media port accepted must be home after recovery.
+        for seed in range(12):
+            rng = random.Random(seed)
+            engine = Engine(Media(return_order="random", seed=seed, return_latency=3))
+            open_engine(engine, pace=rng.choice([0x800, 0x4000, 0xFFFF]))
+            lines = [same_index(rng.randrange(8), rng.randrange(3)) for _ in range(12)]
+            for failure in range(2):
+                for _ in range(rng.randrange(100, 400)):
+                    value = line_value(rng.randrange(1, 1 << 16))
+                    engine.host_queue.append(write_request(rng.choice(lines), value))
+                engine.run(rng.randrange(50, 2500))
+                latest = {}
+                for command in headers(engine, "header"):
+                    latest[command.home] = command.value
+                power_cycle(engine)
+                open_engine(engine, pace=rng.choice([0x800, 0x4000, 0xFFFF]))
+                for line in lines:
+                    self.assertEqual(home_data(engine, line)[0], latest.get(line, 0),
+                                     "seed %d failure %d line 0x%x" % (seed, failure, line))
+
+
+# ==================================================================
+# Errors and poison
+# ==================================================================
+
+class ErrorTest(unittest.TestCase):
+
+    def test_correctable_error_in_host_data(self):
+        line = 0x800
+        value = line_value(6)
+        request = HostRequest(True, line, 0, value ^ 1 << 130, encode_line(value))
+        engine = Engine()
+        open_engine(engine, pace=0)
+        engine.host_queue.extend([request, read_request(line, 1)])
+        engine.run(30)
+        self.assertEqual(engine.host_returns[0][1:], (request.data, request.ecc))
+
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        drain(engine)
+        self.assertEqual(home_data(engine, line), (value, [CLEAN] * 4))
+        self.assertEqual(engine.crc_errors, 0)
+        self.assertEqual(engine.ecc_corrected, 1)
+
+    def test_correctable_error_in_host_data_at_recovery(self):
+        media = Media(hold_writes=True)
+        engine = Engine(media)
+        open_engine(engine)
+        media.settle()
+        first = engine.tail
+        value = line_value(7)
+        engine.host_queue.extend([HostRequest(True, 0x810, 0, value ^ 1 << 7, encode_line(value)),
+                                  write_request(0x811, line_value(8))])
+        engine.run_until(lambda: engine.header_next == first + 2)
+        power_cycle(engine)
+        open_engine(engine)
+        self.assertEqual(engine.recovery_end, first + 2)
+        self.assertEqual(engine.crc_errors, 0)
+        self.assertEqual(home_data(engine, 0x810), (value, [CLEAN] * 4))
+        self.assertEqual(home_data(engine, 0x811)[0], line_value(8))
+
+    def test_double_bit_error_on_log_poisons_line(self):
+        engine = Engine()
+        open_engine(engine, pace=0)
+        first = engine.tail
+        engine.host_queue.extend([write_request(0x900, line_value(1)), write_request(0x901, line_value(2))])
+        engine.run_until(lambda: engine.header_next == first + 2)
+        engine.media.flip(log_line(first, 1), data_bits=[65, 66])
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        drain(engine)
+
+        self.assertEqual(home_data(engine, 0x900)[1], [UNCORRECTABLE] * 4)
+        self.assertEqual(home_data(engine, 0x901), (line_value(2), [CLEAN] * 4))
+        self.assertEqual(engine.reg_read(REGISTERS["CRC_ERRORS"]), 1)
+        self.assertEqual(engine.reg_read(REGISTERS["CRC_ERR_ADDR_LO"]), 0x900)
+        self.assertEqual(engine.reg_read(REGISTERS["CRC_ERR_SEQ"]), first)
+        self.assertEqual(engine.reg_read(REGISTERS["ECC_POISONED"]), 4)
+        self.assertEqual(engine.reg_read(REGISTERS["IRQ_STATUS"]) & IRQ_CRC, IRQ_CRC)
+        self.assertTrue(engine.irq)
+        self.assertEqual(engine.table, {})
+
+    def test_poisoned_host_word_stays_poisoned(self):
+        engine = Engine()
+        open_engine(engine, pace=0x8000)
+        value = line_value(5)
+        ecc = encode_line(value) ^ 0xFF << 16
+        engine.host_queue.append(HostRequest(True, 0x77, 0, value, ecc))
+        drain(engine)
+        self.assertEqual(home_data(engine, 0x77), (value, [CLEAN, CLEAN, UNCORRECTABLE, CLEAN]))
+        self.assertEqual(engine.crc_errors, 0)
+        self.assertEqual(engine.ecc_poisoned, 1)
+        self.assertTrue(engine.irq_status & IRQ_POISON)
+
+
+# ==================================================================
+# Registers
+# ==================================================================
+
+class RegisterTest(unittest.TestCase):
+
+    def test_register_map(self):
+        engine = Engine()
+        self.assertEqual(engine.reg_read(REGISTERS["ID"]), 0x4C524501)
+        self.assertEqual(engine.reg_read(REGISTERS["LOG_SIZE"]), 9)
+        engine.reg_write(REGISTERS["LOG_SIZE"], 25)
+        self.assertEqual(engine.log_size, 512)
+        engine.reg_write(REGISTERS["LOG_SIZE"], 12)
+        engine.reg_write(REGISTERS["LOG_BASE_HI"], 0xFFFFFFFF)
+        self.assertEqual(engine.reg_read(REGISTERS["LOG_BASE_HI"]), 3)
+        engine.reg_write(REGISTERS["CTRL"], 1)
+        engine.run_until(lambda: engine.reg_read(REGISTERS["STATUS"]) & 1)
+        self.assertEqual(engine.tail, 4096)
+
+        engine.reg_write(REGISTERS["LOG_SIZE"], 9)
+        engine.reg_write(REGISTERS["LOG_HEAD"], 5)
+        self.assertEqual((engine.log_size, engine.log_head), (4096, 0))
+        self.assertEqual(engine.reg_read(REGISTERS["STATUS"]), 0x5)
+        self.assertEqual(engine.reg_read(REGISTERS["CTRL"]), 0)
+        self.assertEqual(engine.reg_read(0x100), 0)
+
+        self.assertFalse(engine.irq)
+        engine.reg_write(REGISTERS["IRQ_ENABLE"], 0xFF)
+        self.assertEqual(engine.reg_read(REGISTERS["IRQ_ENABLE"]), 7)
+        self.assertTrue(engine.irq)
+        engine.reg_write(REGISTERS["IRQ_STATUS"], IRQ_RECOVERY)
+        self.assertFalse(engine.irq)
+        engine.ecc_corrected = 5
+        engine.reg_write(REGISTERS["ECC_CORRECTED"], 1)
+        self.assertEqual(engine.reg_read(REGISTERS["ECC_CORRECTED"]), 0)
+
+
+if __name__ == "__main__":
+    unittest.main()
