@@ -118,7 +118,7 @@ by their ``+test=`` argument.
      - serious
      - A conflicting write leaves a no-op record under its number and takes
        a new number at its retry, and later requests to the index queue
-       behind it (2.3, 4.2, 4.3).
+       behind it (2.4, 4.2, 4.3).
      - ``conflicts``; message model
    * - R16
      - A clear one cycle behind a host write to the same line compared in S2

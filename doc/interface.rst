@@ -142,12 +142,13 @@ Offset   Name                  Access  Reset         Function
                                                      recovery walk; reads 0
 0x008    ``STATUS``            RO      0             bit 0 ``OPEN``, bit 1 ``RECOVERING``, bit 2
                                                      ``WALK_EMPTY`` (head equals tail), bit 3
-                                                     ``CONFLICT_WAITING``, bit 4 ``CHECKPOINT_FOUND``
+                                                     ``CONFLICT_WAITING`` (any request waits), bit 4
+                                                     ``CHECKPOINT_FOUND``
 0x00C    ``PACE``              RW      0             bits 15:0, added to the pace accumulator each cycle
 0x010    ``LOG_BASE_LO``       RW      0             bits 31:0 of ``LOG_BASE``; writable while closed
 0x014    ``LOG_BASE_HI``       RW      0             bits 1:0 hold bits 33:32 of ``LOG_BASE``
-0x018    ``LOG_SIZE``          RW      9             bits 4:0, log2 of ``LOG_SIZE``; values outside 9 to
-                                                     20 are taken as 9
+0x018    ``LOG_SIZE``          RW      9             bits 4:0, log2 of ``LOG_SIZE``; a value outside 9 to
+                                                     20 is stored as 9
 0x01C    ``LOG_HEAD``          RW      0             recovery start when no checkpoint is found
 0x020    ``HEAD``              RO      0             oldest record not retired
 0x024    ``TAIL``              RO      0             next sequence number to allocate

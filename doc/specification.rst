@@ -114,14 +114,38 @@ ECC. The CRC is taken over the corrected data (section 2.1), so a
 correctable error in the host's data neither poisons the line at replay
 nor ends a recovery walk.
 
-2.3 Record kinds
+2.3 Limits of the code
+----------------------
+
+A double-bit error in a logged data word leaves the corrected word equal
+to the received one, so the record also fails its CRC and is handled as
+in section 5.2. A recovery walk cannot tell such an error from a torn
+record, so it ends the log there. A poisoned word that takes one further
+bit error in one of 16 data bit positions (those whose column's
+complement is also a column) decodes as corrected. No 8-bit poison
+syndrome avoids this with this column set. A record that is stale by
+exactly 2^32 numbers would match again, which needs 2^32 / ``LOG_SIZE``
+recoveries.
+
+2.4 Record kinds
 ----------------
 
 A *record* carries one host write. A *no-op* record stands in for a write
-that met a hash conflict (section 4.3). It has a header and no data beat,
+that met a hash conflict (section 4.3), and its header holds that write's
+home line. It has a header and no data beat,
 and is never written home. The walker retires it without media traffic in
 normal operation, and a recovery walk passes over it. The *checkpoint*
-holds the saved head (section 6.4).
+holds the saved head (section 6.4). Readers check the marker, the
+sequence number and the CRC, and ignore the fields that are zero.
+
+2.5 Persistence
+---------------
+
+The engine takes a write that the media port has accepted as persistent,
+as an ADR-protected persistence domain makes it. The checkpoint rule of
+section 6.4 relies on this. The recovery rules do not: a record may still
+be found torn with complete records after it, for example when the media
+lost a write, and section 6.3 keeps those later records from returning.
 
 3 Hash slices
 =============
@@ -265,10 +289,12 @@ The conflict queue holds eight host requests, reads and writes, in the
 order in which they met a conflict or a blocked index. Four entries are
 reserved for requests already in the lookup pipeline, so the intake stops
 taking requests while four wait. A waiting request becomes *eligible*
-when its index has seen an effective replay clear since it entered, or
-when it was queued only because its index was blocked and no older
-waiting request has that index. Eligible requests are retried oldest
-first, one a cycle, ahead of new requests. A retry keeps its place in the
+when no older waiting request has its index and either it was queued
+only because its index was blocked or its index has seen an effective
+replay clear since its last conflict. Eligible requests are retried oldest
+first, one a cycle, ahead of new requests. A retried write takes a new
+number, so it waits for room in the walk queue and the log like a new
+one. A retry keeps its place in the
 queue until its lookup is decided. A retried write that meets a conflict
 again stays where it was, writes another no-op record and waits for the
 next clear. Requests to one index therefore keep their order, and a
@@ -325,8 +351,8 @@ descriptor is lost.
 
 - A no-op descriptor retires with no lookup.
 - Otherwise the walker looks the line up. *Superseded*: the record
-  retires with no media traffic, and its superseding number is kept for
-  the checkpoint rule. *Current*: the walker reads the header and data
+  retires with no media traffic, and the entry's number is kept for the
+  checkpoint rule when the entry holds the same line. *Current*: the walker reads the header and data
   lines with media tags ``{1'b1, slot, beat}``.
 
 Each returned line is corrected (section 2.1) as it arrives and is stored
@@ -376,7 +402,8 @@ at ``LOG_HEAD``. The walker reads each record from there onwards, up to
 record's or a no-op's, the header's sequence number is the expected one
 and the CRC matches. It writes a record home as in section 5.2 and passes
 over a no-op. The first record that fails any test is torn or stale and
-ends the log. Reads beyond it are discarded when they return.
+ends the log. Reads beyond it are discarded when they return, and the
+walker waits for all of them before it goes on.
 
 Recovery ignores the table and the pace. ``RECOVERY_END`` then holds the
 number ``e`` of the record that ended the log.
@@ -401,7 +428,8 @@ plus ``LOG_SIZE``, so no slot at or after the saved head is reused, and a
 recovery from the checkpoint finds every record that is not yet home.
 
 The walker writes a checkpoint when the head has moved 64 or more records
-past the saved head, or when the intake waits for the saved head. It
+past the saved head, or when the tail has reached saved head plus
+``LOG_SIZE`` and the head has moved. It
 takes the head ``h`` and the highest number ``m`` that has superseded a
 skipped record below ``h``, and issues the checkpoint once every header
 up to ``m`` has been accepted. A recovery from ``h`` then finds the newer
@@ -514,7 +542,8 @@ Reset           Domain           Effect of this reset alone
                                  are lost and the engine is closed. Requests in flight are
                                  dropped and must be sent again after a recovery walk. The fabric
                                  side completes any register access to the core with an ERROR
-                                 response while the core is in reset.
+                                 response while it sees the core in reset, which lasts up to four
+                                 ``hclk`` cycles after the core's synchronizer releases.
 ``hresetn``     fabric           the AHB slave returns to idle and an access in progress is
                                  abandoned. The core keeps running with its configuration, and a
                                  register write already passed to the core still takes effect.
