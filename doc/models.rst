@@ -1,0 +1,341 @@
+.. ------------------------------------------------------------------
+.. models.rst: Murphi models of the replay and ordering rules
+.. ------------------------------------------------------------------
+
+=====================================
+curlew-lre protocol models
+=====================================
+
+1 Design
+========
+
+The replay and ordering rules of the engine are checked in two Murphi
+models at the smallest size at which requests collide. Two lines, A and
+B, share one slice index with different tags, so every host write can
+meet a hash conflict, and every lookup can meet a table write of the
+other line or of its own. The message model treats each slice decision
+as one step and follows the messages between the intake, the slice, the
+walker and the media, across power failures. The pipeline model follows
+one slice cycle by cycle from the lookup to the clear. Both are in
+``model/murphi`` and are checked with Rumur, with the verifier compiled
+at ``-O2 -mcx16`` and run on four threads. ``make model`` runs them
+outside CI, and fails on any error, on a run over five minutes and on a
+missing tool.
+
+Idle fields are undefined in both models, so that states differ only in
+what is live. A message or result that arrives in a state that does not
+expect it is an error.
+
+2 Message model
+===============
+
+2.1 Scope
+---------
+
+The message model (``lre_messages.m``) holds the table entry of the
+shared index, the conflict queue, the walk queue, the walker with its
+window of records in flight, the checkpoint, and the media. The media
+port has two ordered command streams, the host stream in decision order
+and the replay stream, and the arbiter may take either at any step.
+Writes take effect at their handshake and reads capture data there, which
+gives the per-line order of the port. Returns come back in any order.
+
+The model covers host writes and reads, no-op records at a conflict or
+blocked index, retries from the conflict queue, replay lookups, log reads,
+home writes in log order, replay clears after the home write is accepted,
+the checkpoint of the head with the wait for the highest superseding
+header, power failures at any step, the recovery walk, and the renumbering
+of the tail at the end of recovery. A power failure may also leave one
+log header uncorrectable, which makes a recovery end early with complete
+records behind it.
+
+2.2 Size
+--------
+
+The table below gives the sizes of the model.
+
+====================================  ===========  ==============
+Parameter                             Model        Design
+====================================  ===========  ==============
+lines on the shared index             2            2^23 per index
+``LOG_SIZE`` (records)                2            512 to 2^20
+host writes in a run                  3            unbounded
+host reads outstanding                1            256
+power failures in a run               2            unbounded
+uncorrectable log headers in a run    1            unbounded
+walker records in flight              2            128
+conflict queue                        3            8
+sequence numbers                      0 to 15      32 bits
+====================================  ===========  ==============
+
+2.3 Checks
+----------
+
+The message model checks the following.
+
+- A host read returns the value of the newest host write to its line that
+  was taken before it, from the log or from home.
+- At the end of every recovery without a media error, each line holds the
+  newest write whose header the media accepted.
+- No recovery takes a record that an earlier recovery discarded.
+- A replay lookup never finds the entry of another line, and the normal
+  walk never reads a record that fails its checks.
+- Log headers reach the media in record order.
+- From every state the engine can drain, with no request waiting and the
+  head at the tail (a Rumur liveness property). The main run can reach
+  this through a power failure, so a second run without power failures
+  checks progress alone.
+
+2.4 Left out
+------------
+
+The model leaves out the pipeline timing, which the pipeline model
+covers, and the limits of the egress and return buffers beyond the
+stream depth of four. The header and data lines of a record are read
+with one command. Lines on other indices, the line buffer's slot reuse,
+SEC-DED and CRC arithmetic, poison and the register port are not
+modelled. Durability is not checked in a recovery that met a media error,
+since the log then legitimately ends early.
+
+3 Pipeline model
+================
+
+3.1 Scope
+---------
+
+The pipeline model (``lre_slice_pipe.m``) advances one clock edge per
+step. Its state is the S0 to S4 registers, the macro word of the shared
+index, the four-entry tracker, the blocked list, the conflict queue with
+``fg_req_ready``, the walk queue and the walker. The timing is that of
+the specification.
+
+- A request taken at edge 0 enters S2 at edge 2. The walker enters S2
+  only in a cycle in which S1 holds no foreground lookup.
+- The macro read at the end of S2 returns the word that landed before
+  that edge.
+- A decision is registered at edge 4 and enters the tracker then. Its
+  write is made at edge 5, lands in the cycle from edge 5 to edge 6, and
+  the entry leaves the tracker at edge 6.
+- The S2 tracker compare and blocked-list compare see the tables of the
+  S2 cycle. The S3 decision takes the S4 register of the lookup just
+  ahead first, then the newest tracker match, then the macro word, and
+  also checks whether the lookup just ahead went to the conflict queue.
+- The blocked list takes a request's index at its decision edge and
+  drops it when the request's retry is decided.
+- The decision reaches the conflict queue, the walk queue and the walker
+  at edge 5. An effective clear marks the waiting requests at that edge.
+- ``fg_req_ready`` is a register, loaded at each edge from the number of
+  requests that wait after that edge.
+
+The walker's commit, take and home-write acceptance are free events, one
+per edge, in log order, and its lookups and clears are offered in any
+free cycle. The model therefore covers every media latency and every
+pace.
+
+3.2 Size
+--------
+
+The table below gives the sizes of the pipeline model.
+
+====================================  ==============  ==============
+Parameter                             Model           Design
+====================================  ==============  ==============
+lines on the shared index             2               2^23 per index
+host requests in a run                7               unbounded
+host writes in a run                  3               unbounded
+tracker entries                       4               4
+walker records in flight              2               128
+conflict queue entries                6               8
+waiting requests that stop the port   1               3 (section 5.1)
+====================================  ==============  ==============
+
+The model's conflict queue keeps the reserve of six entries that section
+5.1 requires, with the stop level cut to one waiting request, since the
+reserve is what the model checks.
+
+3.3 Checks
+----------
+
+Every check is made at the decision edge against reference values that
+follow the host's order.
+
+- A write is accepted only when no other line holds a live entry, and a
+  conflict only when one does.
+- A read hit names the newest record of its line and that record carries
+  the newest write taken before the read. A read miss happens only when
+  the line has no unreplayed record, and home then holds that write.
+- A replay lookup finds current exactly the newest record of its line,
+  and a replay clear takes effect exactly when its record is the newest.
+- Host requests to the index are decided in the order in which they were
+  taken.
+- The tracker never needs a fifth entry, and the conflict queue never
+  overflows.
+- From every state the slice can drain (liveness, run with five requests
+  because the proof is slow at seven).
+
+3.4 Left out
+------------
+
+The pipeline model has one slice and one index, so the crossbar and
+requests to other indices are not modelled. Log contents, the media port
+and recovery are left to the message model, and the walker's media
+traffic is reduced to the acceptance of its home write. The pace and the
+rule that the walker runs at full speed while a write waits are free
+events, so the model does not check throughput or starvation of the
+walker by a stream of foreground lookups to one slice.
+
+4 Runs
+======
+
+``make model`` builds and runs the models below one after another, on
+four threads with a limit of 300 s for each. A copy with one switch or
+size changed must fail with the named message, so every kind of check is
+seen to fail once. The figures are from the verifier and leave out the
+compile time, which adds about 10 s per run.
+
+=============================  ==========================================  ===================  =========  ======
+Run                            Change                                      Result               States     Time
+=============================  ==========================================  ===================  =========  ======
+messages                       none                                        pass                 557,688    3 s
+messages_progress              no power failure                            pass                 37,236     1 s
+messages_no_renumber           tail set to ``e`` after recovery            discarded record     268,320    1 s
+                                                                           taken
+messages_no_checkpoint_wait    checkpoint does not wait for header ``m``   accepted write lost  564,332    1 s
+messages_no_noop               conflict leaves a hole, no power failure    liveness violated    21,408     1 s
+slice_pipe                     none                                        pass                 1,917,540  52 s
+slice_pipe_progress            five requests, liveness                     pass                 396,622    99 s
+slice_pipe_no_bypass_clear     no S3 bypass, writes to A only              clear erased a       1,105      1 s
+                                                                           newer write
+slice_pipe_no_bypass_write     no S3 bypass, four requests                 write over a live    34,924     1 s
+                                                                           entry
+slice_pipe_list_at_push        blocked list loaded at edge 5, four         read of stale home   34,315     1 s
+                               requests
+slice_pipe_reserve_four        conflict queue reserve of four              queue overflow       1,044,588  26 s
+=============================  ==========================================  ===================  =========  ======
+
+A message run with four host writes also passes, with 2,404,622 states
+in 17 s. It is not part of ``make model``.
+
+5 Findings and decisions
+========================
+
+5.1 Conflict queue reserve
+--------------------------
+
+The pipeline model found the conflict queue overflowing with the reserve
+of four entries given in the log replay engine specification, section
+4.3. A request needs a queue entry at edge 5, so when
+``fg_req_ready`` is registered from the count after each edge, five
+requests in S0 to S4 and the one taken at the edge at which the register
+falls can all still reach the queue. In the design's numbers, three
+requests wait, ``fg_req_ready`` stays high, and six back-to-back requests
+to the blocked index follow, which makes nine entries in a queue of
+eight. The shortest trace is: write A at edge 0, committed and looked up
+by the walker, then write B (conflict), read A, write B, read B, read A
+and read A at six consecutive edges, while the clear of A has not yet been
+decided. The model holds with a reserve of six, that is, with
+``fg_req_ready`` low while three requests wait. A ready register loaded
+from the count before the edge would need a reserve of seven.
+
+5.2 Decisions taken in the models
+---------------------------------
+
+The specification leaves the points below open, and the models take
+them as follows. Each is needed for the checks to pass.
+
+- The foreground lookup owns S1, and the walker takes a slice only in a
+  cycle in which S1 holds no foreground lookup.
+- The blocked list takes a request's index at the decision edge (edge 4),
+  not at the queue push. Loaded at edge 5, it lets a request two cycles
+  behind a conflicting write pass it, and a read then misses and returns
+  stale home data.
+- The effective-clear notice reaches the conflict queue at edge 5, the
+  same edge at which a conflict decided one cycle earlier enters it. A
+  request therefore sees every clear decided after its own decision, and
+  "since it entered" is counted from the decision.
+- A retried request that is blocked again by an older waiting request
+  stays in place and forgets any clear it had seen.
+- ``fg_req_ready`` is loaded from the number of requests that wait after
+  the edge (section 5.1).
+- A command accepted by the media port is persistent, and commands to
+  one line execute in acceptance order.
+
+6 Test cases
+============
+
+Each counterexample and each decision above is a test case for the
+top-level testbench. Lines A and B have equal address bits [10:0] and
+different tags, and are not log lines. "Edge n" counts from the edge at
+which the first request of the case is taken. A case passes when every
+read returns the data of the newest write to its line taken before it,
+no beat is lost or duplicated at the ports, and the home lines hold the
+expected data once the walk is drained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Case
+     - Input sequence at the ports
+     - Expected outcome
+   * - TC-M1 recovery renumbering
+     - ``CTRL.START`` on an empty log. Write A=x, then B=y, and accept
+       their log writes. Assert ``core_rst_n``, then turn word 1 of the
+       header line of A's record into an uncorrectable word in the media
+       model. ``CTRL.START``. Write A=z and accept its log writes. Assert
+       ``core_rst_n`` again and ``CTRL.START``.
+     - The first recovery ends at A's record with ``RECOVERY_END`` equal
+       to its number and ``TAIL`` equal to that number plus
+       ``LOG_SIZE``. The second recovery writes A=z home, ends at the
+       next record and does not write B=y home.
+   * - TC-M2 checkpoint waits for the superseding header
+     - Fill 63 records with writes to other lines. Write B=u and wait for
+       its header handshake. Set ``PACE`` to 65535, write B=v, and hold
+       ``mem_cmd_ready`` low for one to four cycles at a time so that the
+       checkpoint (a write to ``LOG_BASE + 2*LOG_SIZE``) is offered before
+       B's second header. Assert ``core_rst_n`` in the cycle after the
+       checkpoint handshake, then ``CTRL.START``.
+     - No checkpoint handshake comes before the header handshake of B=v.
+       After recovery a read of B returns v.
+   * - TC-M3 no-op record at a conflict
+     - Write A=x at edge 0, write B=y at edge 8, write A=w at edge 9, read
+       B at edge 10. Let the walk drain. Repeat with ``core_rst_n`` after
+       B's first no-op header handshake, then ``CTRL.START``.
+     - B=y is logged once under a new number, after A's clear. The read
+       returns y. Home ends A=w and B=y. Recovery passes over the no-op
+       record and ends at the first unwritten record.
+   * - TC-P1 clear one cycle behind a write
+     - Write A=x and let the walker replay it, holding ``mem_cmd_ready``
+       low while its home write is offered. Write A=w, then accept the
+       home write at edge k. Repeat for every k from -8 to +4 around the
+       edge at which write A=w is taken. Read A after each.
+     - The clear of x takes no effect. The read returns w. A's record of
+       w is replayed, and home ends A=w.
+   * - TC-P2 back-to-back requests to one index
+     - Write A=x at edge 0 and write B=y at edge 1. Separately, write A=x
+       at edge 0 and read A at edge 1. Separately, with ``PACE`` at 65535,
+       write A=u, wait for its header handshake, and write A=x at each
+       edge of the following 12, one case each, so that the walker's
+       lookup of u falls one cycle behind the write in one of them.
+     - B meets a conflict and is logged after A's clear. The read returns
+       x from the log. u is skipped or replayed before x, and home ends
+       A=x and B=y.
+   * - TC-P3 blocked list timing
+     - Write A=x at edge 0. Write B=y at edge 3. Read B at every edge n
+       from 4 to 10, one case each.
+     - B=y meets a conflict. Every read of B waits behind it and returns
+       y.
+   * - TC-P4 conflict queue reserve
+     - Write A=x, then write B=y (conflict) while holding
+       ``mem_cmd_ready`` low for A's home write. Offer reads of A and B
+       at every edge while ``fg_req_ready`` is high.
+     - ``fg_req_ready`` falls before more than eight requests wait. Every
+       read returns in its order with the newest data once the home write
+       is accepted.
+   * - TC-P5 clear while a conflict is on its way
+     - Write A=x and hold its home write. Write B=y so that its decision
+       (edge 4) falls one cycle before the decision of A's clear, by
+       accepting the home write at each edge from -4 to +4 around B's
+       request.
+     - B sees the clear, retries, and is logged. No request waits for
+       ever.
