@@ -205,7 +205,9 @@ must accept either order.
      - They join the conflict queue behind it and keep their order, reads
        included. Requests to other indices pass them.
    * - Conflict queue full
-     - ``fg_req_ready`` falls once four requests wait.
+     - ``fg_req_ready`` falls while the waiting requests and the requests
+       not yet decided could fill the eight entries, and always while four
+       wait. Under a stream it can fall with two or three waiting.
    * - Walk queue full or log full
      - ``fg_req_ready`` stays low while 512 records are unreplayed, or while
        the tail is ``LOG_SIZE`` past the saved head. ``PACE`` = 0 with no

@@ -248,9 +248,11 @@ those behind it (section 4.3).
 
 The index of a request is *blocked* while a host request to the same
 slice and index waits in the conflict queue or is on its way there. The
-slice keeps the indices of its own waiting requests, up to eight, and
-the S3 decision also checks the lookup just ahead, whose decision is
-registered at edge 4.
+slice keeps the indices of its own waiting requests, up to eight, in a
+list that changes at the edge of each decision. The S3 decision uses the
+list as it stands then, that is, the S2 compare corrected by the change
+that the lookup just ahead makes at the edge into S3. A list loaded any
+later would let a read two cycles behind a conflicting write pass it.
 
 4 Foreground
 ============
@@ -286,9 +288,12 @@ line.
 ------------------
 
 The conflict queue holds eight host requests, reads and writes, in the
-order in which they met a conflict or a blocked index. Four entries are
-reserved for requests already in the lookup pipeline, so the intake stops
-taking requests while four wait. A waiting request becomes *eligible*
+order in which they met a conflict or a blocked index. Since
+``fg_req_ready`` comes from a register, up to seven requests can be taken
+before the first of them is decided. The intake therefore takes a request
+only while the waiting requests and every undecided request could all be
+held, and it stops at once while four wait. Under a stream of requests
+``fg_req_ready`` can fall with two or three waiting. A waiting request becomes *eligible*
 when no older waiting request has its index and either it was queued
 only because its index was blocked or its index has seen an effective
 replay clear since its last conflict. Eligible requests are retried oldest
