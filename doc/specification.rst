@@ -150,21 +150,41 @@ lost a write, and section 6.3 keeps those later records from returning.
 3 Hash slices
 =============
 
-Slice ``i`` holds the lines whose address bits [3:0] equal ``i``. Bits
-[10:4] index its 128 entries and bits [33:11] form the 23-bit tag. The
-table is direct-mapped, so one index holds at most one line. An entry word
-is laid out as follows.
+The table is split into ``NUM_SLICES`` address-interleaved slices, and
+the engine is built with ``NUM_SLICES`` = 8, the value whose placed cell
+count comes nearest the planned 85,000 (section 14). Each slice holds
+128 sets of two ways, one 128x64 macro a way. The parameter also allows
+16 slices of one way each, which gives the same 2,048 entries.
+
+==============  ====================  ====================  ============
+``NUM_SLICES``  Slice                 Set index             Tag
+==============  ====================  ====================  ============
+8               address bits [2:0]    address bits [9:3]    bits [33:10]
+16              address bits [3:0]    address bits [10:4]   bits [33:11]
+==============  ====================  ====================  ============
+
+An entry word is laid out as follows. With 16 slices the top tag bit is
+zero.
 
 ======  =========================================================
 Bits    Field
 ======  =========================================================
 0       valid
-23:1    tag
-55:24   sequence number of the newest unreplayed record of the line
-63:56   zero
+24:1    tag
+56:25   sequence number of the newest unreplayed record of the line
+63:57   zero
 ======  =========================================================
 
-After the core reset the slice writes every entry invalid, one a cycle,
+A line is held in at most one way of its set. A host write to a line that
+a way holds updates that way. Otherwise the lowest-numbered invalid way
+takes it, and when both ways hold other lines the write is a conflict.
+Reads, replay lookups and clears act on the way that holds the line. The
+tracker and the S3 bypass carry the way with the word, and match on the
+set index as before, so the rules of sections 3.2 and 3.3 apply to each
+way.
+
+After the core reset the slice writes every entry of both ways invalid,
+one set a cycle,
 and accepts no lookup until it has done so (128 cycles).
 
 3.1 Lookup pipeline
@@ -231,7 +251,7 @@ the bypass and tracker select.
 Operation          Decision                                          Table write
 =================  ================================================  =====================================
 host write         blocked if the index has a waiting request;       {1, tag, s} unless blocked or
-                   conflict if the entry is valid with another tag;  in conflict
+                   conflict if every way is valid with another tag;  in conflict
                    else accepted
 host read          blocked if the index has a waiting request;       none
                    hit if valid with the same tag, with the entry's
