@@ -20,3 +20,12 @@ include tools/synth.mk
 
 # Layout pictures, drawn by the open router's viewer
 OPENROAD_CMD  ?= openroad
+
+# ------------------------------------------------------------------
+# Simulation of the project checks
+# ------------------------------------------------------------------
+
+# $(call CHECK_SIM,FILE_LIST,TOP,PLUSARGS): four-state run on 2 threads.
+# Netlists carry no time unit, so files without one take 1ns/1ps.
+CHECK_SIM = $(SIM_CMD) sim --threads 2 --build-threads 2 --seed 1 \
+            --timescale 1ns/1ps -f $(1) --top $(2) $(3)
