@@ -569,8 +569,8 @@ Reset           Domain           Effect of this reset alone
                                  side completes any register access to the core with an ERROR
                                  response while it sees the core in reset, which lasts up to four
                                  ``hclk`` cycles after the core's synchronizer releases.
-``hresetn``     fabric           the AHB slave returns to idle and an access in progress is
-                                 abandoned. The core keeps running with its configuration, and a
+``hresetn``     fabric           the AHB slave returns to idle, ``ahb_hreadyout`` is held low and
+                                 an access in progress is abandoned. The core keeps running with its configuration, and a
                                  register write already passed to the core still takes effect.
 ==============  ===============  =================================================================
 
