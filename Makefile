@@ -2,10 +2,63 @@
 # Makefile: build, test and sign-off targets of the engine
 # ------------------------------------------------------------------
 
-BUILD ?= build
+BUILD   ?= build
+SIGNOFF ?= signoff
+CONFIG  := signoff/lre.toml
 
 include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+include model/murphi/model.mk
 
-.PHONY: all test
+.PHONY: all ci test bench clock-mux-bench model-test early signoff
 
 all: test
+
+# ==================================================================
+# Tests that need only the sources
+# ==================================================================
+
+# Sign-off's own bench run: lock, design description and every run
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+# Clock mux on its own, at 0.1 ps resolution
+CLOCK_MUX_FILES := $(wildcard tb/cells/*.sv) rtl/lre_sync.sv rtl/lre_reset_sync.sv rtl/lre_clk_gate.sv rtl/lre_clk_or.sv \
+                   rtl/lre_clk_mux2.sv rtl/lre_clk_mux.sv tb/lre_clk_mux_tb.sv
+CLOCK_MUX_DIR   := $(BUILD)/clock_mux
+
+clock-mux-bench:
+	rm -rf $(CLOCK_MUX_DIR) && mkdir -p $(CLOCK_MUX_DIR)
+	verilator --binary --timing --timescale 1ps/100fs -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lre_clk_mux_tb -Mdir $(CLOCK_MUX_DIR)/obj $(CLOCK_MUX_FILES) > $(CLOCK_MUX_DIR)/build.log 2>&1
+	for seed in 1 2 3 4; do \
+	  $(CLOCK_MUX_DIR)/obj/Vlre_clk_mux_tb +verilator+quiet +seed=$$seed > $(CLOCK_MUX_DIR)/seed$$seed.log 2>&1 \
+	    || { echo "clock mux bench exited with an error at seed $$seed"; exit 1; }; \
+	  grep -qx "BENCH PASS" $(CLOCK_MUX_DIR)/seed$$seed.log && ! grep -q "BENCH FAIL" $(CLOCK_MUX_DIR)/seed$$seed.log \
+	    || { echo "clock mux bench failed at seed $$seed"; tail -5 $(CLOCK_MUX_DIR)/seed$$seed.log; exit 1; }; \
+	done
+	@echo "clock mux bench: 4 seeds pass"
+
+# Reference model
+model-test:
+	python3 -m unittest discover -s model
+
+test: model-test clock-mux-bench bench
+
+# ==================================================================
+# Layout checks for every landing
+# ==================================================================
+
+# Constraints and taps on the placed database
+early: $(PNR_DIR)/place.def
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff_early
+
+ci: test synth eqcheck place cts_trial util early
+
+# ==================================================================
+# Whole sign-off
+# ==================================================================
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/lre

@@ -1,0 +1,172 @@
+# ------------------------------------------------------------------
+# checks.mk: project checks beside the sign-off command
+# ------------------------------------------------------------------
+
+# Included from the top Makefile after tools/tools.mk. Each check exits
+# nonzero on a miss and when it cannot run. Each *-case target runs its
+# check on the bad input kept in tests/cases/ and passes only if the
+# check reports a miss there.
+
+ifndef CHECK_SIM
+include tools/tools.mk
+endif
+
+BUILD      ?= build
+CHECKS     := $(BUILD)/checks
+PYTHON     ?= python3
+YOSYS      ?= yosys
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: checks check-clock-tree check-slvt check-scan check-xreset check-port-rates
+.PHONY: check-cases check-clock-tree-case check-slvt-case check-scan-case
+.PHONY: check-xreset-case check-port-rates-case
+
+checks: check-clock-tree check-slvt check-scan check-xreset check-port-rates
+
+check-cases: check-clock-tree-case check-slvt-case check-scan-case check-xreset-case \
+             check-port-rates-case
+
+# Fails with status 1 on a miss, and with status 2 when it cannot run
+expect_miss = if [ $$rc -eq 1 ]; then echo "$(1): miss reported as expected"; \
+              else echo "$(1): expected a miss, exit status $$rc"; exit 1; fi
+
+# ==================================================================
+# Cell models
+# ==================================================================
+
+# Cells come from the kit's Liberty. Every flop gets 10 ps from clock
+# to output, because the clock buffers have no delay and would
+# otherwise let a flop see its neighbour's new value in the same edge.
+# The Liberty reader leaves clock gates empty, so their models come
+# from tb/cells.
+KIT_LIBS := $(foreach vt,RVT LVT SLVT,\
+              $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+              $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
+GATE_MODELS := $(wildcard tb/cells/ICG*.sv)
+RTL_MODELS  := $(wildcard tb/cells/*.sv)
+SRAM_MODELS := $(wildcard model/sram/*.sv)
+
+$(CHECKS)/kit_cells.v:
+	@mkdir -p $(CHECKS)
+	@test $(words $(KIT_LIBS)) -eq 15 || { echo "kit cells: found $(words $(KIT_LIBS)) of 15 SS libraries"; exit 2; }
+	$(YOSYS) -q -p "$(foreach lib,$(KIT_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) \
+	  write_verilog -noattr $(CHECKS)/kit_cells_plain.v" > $(CHECKS)/kit_cells.log 2>&1 \
+	  || { tail -20 $(CHECKS)/kit_cells.log; exit 2; }
+	sed 's/ <= / <= #0.01 /' $(CHECKS)/kit_cells_plain.v > $@
+
+# ==================================================================
+# Clock tree insertion delay and skew
+# ==================================================================
+
+CLOCK_DEF   ?= $(BUILD)/pnr/final.def
+CLOCK_SPEF  ?=
+CLOCK_MODES := full derated
+
+# $(call clock_tree,DEF,MODE,SDC,LOG)
+clock_tree = CLOCK_DEF=$(1) CLOCK_MODE=$(2) CLOCK_SDC=$(3) CLOCK_SPEF=$(CLOCK_SPEF) \
+             $(OPENROAD_CMD) -exit scripts/check_clock_tree.tcl > $(4) 2>&1; rc=$$?; \
+             grep -E '^(Core clock tree|  |check_clock_tree:)' $(4) || tail -20 $(4)
+
+check-clock-tree:
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in $(CLOCK_MODES); do \
+	  $(call clock_tree,$(CLOCK_DEF),$$mode,constraints/lre_$$mode.sdc,$(CHECKS)/clock_tree_$$mode.log); \
+	  [ $$rc -eq 0 ] || status=1; \
+	done; exit $$status
+
+check-clock-tree-case:
+	@mkdir -p $(CHECKS)
+	@$(call clock_tree,tests/cases/clock_tree_long_branch.def,full,tests/cases/clock_tree_long_branch.sdc,$(CHECKS)/clock_tree_case.log); \
+	$(call expect_miss,check_clock_tree)
+
+# ==================================================================
+# SLVT share
+# ==================================================================
+
+SLVT_INPUT ?= $(firstword $(wildcard $(BUILD)/pnr/final.def) $(BUILD)/synth/lre_top.v)
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(SLVT_INPUT)
+
+check-slvt-case:
+	@$(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.def; rc=$$?; $(call expect_miss,check_slvt)
+
+# ==================================================================
+# Scan shift through every chain
+# ==================================================================
+
+SCAN_DEF ?= $(firstword $(wildcard $(BUILD)/pnr/final.def) $(BUILD)/pnr/scan_stitch.def)
+SCAN_MAP ?= $(BUILD)/pnr/scan_chains.txt
+
+# $(call scan_shift,NETLIST,MAP,FILES,NAME): trace, then shift
+scan_shift = rc=0; \
+  $(PYTHON) scripts/check_scan.py trace $(1) $(2) $(CHECKS)/$(4)_lengths.f || rc=1; \
+  printf '%s\n' $(3) tb/lre_scan_tb.sv > $(CHECKS)/$(4)_files.f; \
+  $(call CHECK_SIM,$(CHECKS)/$(4)_files.f,lre_scan_tb,$$(cat $(CHECKS)/$(4)_lengths.f)) \
+    > $(CHECKS)/$(4)_sim.log 2>&1; \
+  $(PYTHON) scripts/check_scan.py judge $(CHECKS)/$(4)_sim.log $(CHECKS)/$(4)_lengths.f || rc=1
+
+SCAN_FILES      = $(CHECKS)/kit_cells.v $(GATE_MODELS) $(SRAM_MODELS) $(CHECKS)/scan_netlist.v
+SCAN_CASE_FILES = $(CHECKS)/kit_cells.v tests/cases/scan_chain_broken.v
+
+check-scan: $(CHECKS)/kit_cells.v
+	@NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(CHECKS)/scan_netlist.v \
+	  $(OPENROAD_CMD) -exit scripts/write_netlist.tcl > $(CHECKS)/scan_netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS)/scan_netlist.log; exit 2; }
+	@$(call scan_shift,$(CHECKS)/scan_netlist.v,$(SCAN_MAP),$(SCAN_FILES),scan); exit $$rc
+
+check-scan-case: $(CHECKS)/kit_cells.v
+	@$(PYTHON) scripts/check_scan.py trace tests/cases/scan_chain_broken.v tests/cases/scan_chain_short.map \
+	  $(CHECKS)/scan_case_short_lengths.f; rc=$$?; $(call expect_miss,check_scan trace)
+	@$(call scan_shift,tests/cases/scan_chain_broken.v,tests/cases/scan_chain_broken.map,$(SCAN_CASE_FILES),scan_case); \
+	$(call expect_miss,check_scan shift)
+
+# ==================================================================
+# Four-state reset check
+# ==================================================================
+
+# The synthesized netlist once it exists, else the RTL
+XRESET_NETLIST ?= $(wildcard $(BUILD)/synth/lre_top.v)
+CHECK_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XRESET_FILES    = $(if $(XRESET_NETLIST),$(CHECKS)/kit_cells.v $(GATE_MODELS) $(SRAM_MODELS) $(XRESET_NETLIST),\
+                    $(CHECK_RTL) $(RTL_MODELS) $(SRAM_MODELS))
+
+# $(call xreset,FILES,NAME)
+xreset = printf '%s\n' $(1) tb/lre_xreset_tb.sv > $(CHECKS)/$(2)_files.f; \
+  $(call CHECK_SIM,$(CHECKS)/$(2)_files.f,lre_xreset_tb,) > $(CHECKS)/$(2).log 2>&1; rc=$$?; \
+  grep '^XRESET' $(CHECKS)/$(2).log | head -30; \
+  if [ $$rc -eq 0 ] && ! grep -q '^XRESET PASS' $(CHECKS)/$(2).log; then \
+    tail -20 $(CHECKS)/$(2).log; echo "check_xreset: no verdict in $(CHECKS)/$(2).log"; rc=2; fi
+
+check-xreset: $(CHECKS)/kit_cells.v
+	@echo "check_xreset: $(if $(XRESET_NETLIST),netlist $(XRESET_NETLIST),RTL)"
+	@$(call xreset,$(XRESET_FILES),xreset); exit $$rc
+
+check-xreset-case:
+	@mkdir -p $(CHECKS)
+	@$(call xreset,tests/cases/xreset_unreset.v,xreset_case); $(call expect_miss,check_xreset)
+
+# ==================================================================
+# Data port rates in a read stream
+# ==================================================================
+
+# The testbench's read_stream run gives the four port rates and its
+# workload run the media rate
+CHECK_BENCH    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+PORT_RATE_LOGS ?= $(CHECKS)/bench_read_stream.log $(CHECKS)/bench_workload.log
+
+.PHONY: check-bench-run
+check-bench-run:
+
+$(CHECKS)/bench_%.log: check-bench-run
+	@mkdir -p $(CHECKS)
+	@printf '%s\n' $(CHECK_RTL) $(RTL_MODELS) $(SRAM_MODELS) $(CHECK_BENCH) > $(CHECKS)/bench_files.f
+	-@$(call CHECK_SIM,$(CHECKS)/bench_files.f,lre_tb,+test=$* +seed=1) > $@ 2>&1
+	@tail -1 $@
+
+check-port-rates: $(PORT_RATE_LOGS)
+	$(PYTHON) scripts/check_port_rates.py $(PORT_RATE_LOGS)
+
+check-port-rates-case:
+	@$(PYTHON) scripts/check_port_rates.py tests/cases/port_rates_short.log; rc=$$?; \
+	$(call expect_miss,check_port_rates)
