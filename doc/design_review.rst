@@ -47,7 +47,7 @@ by their ``+test=`` argument.
      - serious
      - Rates stated per port; reads run at one beat per cycle, the media
        command port issues in every cycle under a mixed load.
-     - ``readstream``; ``workload``
+     - ``read_stream``; ``workload``
    * - R4
      - A hash conflict held all host traffic for hundreds of cycles.
      - serious
@@ -59,7 +59,7 @@ by their ``+test=`` argument.
      - serious
      - The descriptor holds the line and flags, its number is the walker's
        count (5.1).
-     - ``fill``
+     - ``walk_full``
    * - R6
      - A CRC stop halted the walk and, with it, the foreground for good.
      - serious
@@ -83,7 +83,7 @@ by their ``+test=`` argument.
      - A reversal of ``rate_sel`` during a hand-over opened both gates.
      - serious
      - Token passing: a gate opens only on seeing the other close (8.2).
-     - ``ratesw``; clock-mux unit bench
+     - ``rate_switch``; clock-mux unit bench
    * - R10
      - Re-encoding cleaned uncorrectable words.
      - serious
@@ -135,7 +135,7 @@ by their ``+test=`` argument.
      - serious
      - Checkpoint line with the saved head, no slot reuse at or after it, and
        a checkpoint only once every superseding header is accepted (6.4).
-     - ``fill``; ``recovery``; message model
+     - ``walk_full``; ``recovery``; message model
    * - R18
      - A second recovery replayed a complete record that the first recovery
        had discarded beyond a torn one.
@@ -148,7 +148,7 @@ by their ``+test=`` argument.
        own mux could restart first and send a write that the engine missed.
      - serious
      - The core clock leaves on ``core_clk_out`` (8.1).
-     - ``ratesw``, with the bench's neighbour on ``core_clk_out``
+     - ``rate_switch``, with the bench's neighbour on ``core_clk_out``
    * - R20
      - A correctable error in host write data was logged with a CRC over the
        raw bits, then failed the CRC at replay and ended recovery.

@@ -197,9 +197,9 @@ must accept either order.
    * - Replay of a record and a host read of its line
      - The read returns the record's data whether it reads the log or home.
        Which copy it reads is free.
-   * - Writes to two lines on one index (hash conflict)
-     - The second write moves to the conflict queue and leaves a no-op
-       record. Its later retry takes a new number and is logged once. Its
+   * - Writes to three lines on one set (hash conflict)
+     - With both ways holding other lines, the third write moves to the
+       conflict queue and leaves a no-op record. Its later retry takes a new number and is logged once. Its
        position relative to requests to other indices is free.
    * - Requests to an index with a waiting request
      - They join the conflict queue behind it and keep their order, reads

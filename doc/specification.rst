@@ -31,7 +31,7 @@ Clocking              ``lre_clk_mux``       glitch-free PLL mux, scan clock muxe
 Resets                ``lre_reset_sync``    reset synchronizers with output forcing
 Intake                ``lre_intake``        request and read-return ports, sequence allocation,
                                             CRC of the record, conflict queue, lookup issue
-Hash slice (x16)      ``lre_slice``         128-entry latest-version table, tracker, tag compare
+Hash slice (x8)      ``lre_slice``         128-entry latest-version table, tracker, tag compare
 Log walker            ``lre_walker``        walk queue, pace strobe, replay lookups, log reads,
                                             recovery walk, checkpoint of the head
 Replay datapath       ``lre_replay``        SEC-DED correction at return, line buffer, CRC-32C check,
@@ -376,8 +376,10 @@ descriptor is lost.
 
 - A no-op descriptor retires with no lookup.
 - Otherwise the walker looks the line up. *Superseded*: the record
-  retires with no media traffic, and the entry's number is kept for the
-  checkpoint rule when the entry holds the same line. *Current*: the walker reads the header and data
+  retires with no media traffic. The entry's number is kept for the
+  checkpoint rule when it lies between the record's number and the tail,
+  which covers every number that can supersede the record and can only
+  delay a checkpoint. *Current*: the walker reads the header and data
   lines with media tags ``{1'b1, slot, beat}``.
 
 Each returned line is corrected (section 2.1) as it arrives and is stored

@@ -1,0 +1,142 @@
+.. ------------------------------------------------------------------
+.. testbench.rst: top-level testbench runs and coverage
+.. ------------------------------------------------------------------
+
+=====================================
+curlew-lre top-level testbench
+=====================================
+
+1 Testbench
+===========
+
+The testbench ``lre_tb`` drives ``lre_top`` at its ports only and judges
+every outcome against the interface specification. The host and media
+models run on ``core_clk_out``, as the neighbours of the engine do, so a
+transfer that they see is a transfer at an edge of the engine's own core
+clock. It is built with Verilator (``--binary --timing``) and runs in the
+simulator as well. Each run is selected by ``+test=NAME`` and ``+seed=N``,
+and ``+period_ns`` sets the period of ``clk_pll_a``. A run ends with
+``BENCH PASS`` when no check failed.
+
+The source files are listed below.
+
+===========================  ======================================================
+File                         Contents
+===========================  ======================================================
+``lre_tb_pkg.sv``            SEC-DED and CRC-32C codes, media image, scoreboard
+``lre_tb_host.sv``           foreground host model with random valid and ready
+``lre_tb_media.sv``          media model with backpressure and reordered returns
+``lre_tb_ahb.sv``            AHB-Lite master with pipelined transfers
+``lre_tb_port_check.sv``     valid and payload hold checker
+``lre_tb_clock_check.sv``    phase monitor of the forwarded core clock
+``lre_tb.sv``                clocks, resets, engine, tests and watchdog
+===========================  ======================================================
+
+2 Models and checks
+===================
+
+2.1 Host and scoreboard
+-----------------------
+
+The host model sends reads and writes with random gaps and holds each
+request until it is taken. Reads use host tags that are free, and the read
+return port is backpressured at random. The scoreboard keeps every write
+that the port has taken. A read is judged at the edge where the port takes
+it: it must return the newest write to its line taken before it, either as
+logged (data and ECC as the host sent them) or as replayed home (corrected
+data under fresh ECC, or under the poison code where the specification
+says so). A line that was never written returns its initial media contents.
+Read data must also leave the engine in media return order and equal to
+what the media returned.
+
+2.2 Media model
+---------------
+
+The media model holds every line and executes each command when it is
+accepted, so commands to one line take effect in acceptance order. Reads
+return after a random delay, in random, first-in or last-in order, with
+random gaps on ``mem_rsp_valid``, and ``mem_cmd_ready`` is random or can
+be held against one home write. At a core reset the model drops its
+pending reads, as a media controller reset with the engine would, and
+keeps its contents.
+
+Every accepted write is interpreted. A data beat must carry a taken host
+write that is not yet logged. A header must have correct check bytes, zero
+reserved fields, the next sequence number, its own slot, the data beat of
+its slot and a correct CRC, and must log the writes of one line in the
+order they were taken. A slot may be rewritten only once a checkpoint has
+passed its record, and no record may be numbered at or beyond the saved
+head plus ``LOG_SIZE``. A checkpoint may not pass a line's newest record
+before that record is home, since a power failure would then lose it. A
+home write must carry the replayed image of a logged record of that line,
+in log order. Walker reads must use the slot of their record in the tag
+and may read only committed records that are not yet home.
+
+2.3 Recovery model
+------------------
+
+At a power failure the testbench walks the media contents as the
+specification defines the recovery walk, from a valid checkpoint or from
+``LOG_HEAD``, and so predicts ``RECOVERY_END``, ``TAIL``, ``HEAD``,
+``SAVED_HEAD``, ``STATUS.CHECKPOINT_FOUND`` and the recovery checkpoint.
+It also requires that the log on the media ends exactly at the first
+record that was not completely logged. Records at and beyond the end are
+dropped from the scoreboard, and every line must then hold the image of
+its newest surviving record.
+
+2.4 Port checks
+---------------
+
+Every valid output is checked to stay high with a stable payload until its
+transfer. While ``core_rst_n`` is low no foreground or media ready or
+valid output may be high, and while ``hresetn`` is low ``ahb_hreadyout``
+must be low. ``core_clk_out`` must show no high or low phase shorter than
+416.6 ps outside a clock mux reset. The AHB master checks the two-cycle
+ERROR response. A watchdog ends a run that stops making progress.
+
+3 Runs
+======
+
+The twelve runs and what each covers are listed below.
+
+=====================================  ==================================================================
+Run                                    Coverage
+=====================================  ==================================================================
+``+test=workload +seed=1``             sustained full-rate load with the media always ready and a replay
+                                       backlog; prints ``FIGURE media_beats_per_cycle`` over a window
+                                       of 6000 cycles, at least 0.98
+``+test=read_stream +seed=1``          beats per cycle at each data port in a read stream, at least 0.98;
+                                       intake-to-command latency at most 7 cycles and read return at
+                                       most 2 cycles in every slice
+``+test=random +seed=1``               random mixed traffic with backpressure on every port, reordered
+                                       media returns, pace changed in traffic, host data with a
+                                       correctable error
+``+test=random_derated +seed=2``       the same at the derated core clock
+``+test=hazards +seed=3``              two lines on one index in consecutive cycles, reads between a
+                                       replay's log read and its home write, a host write in each cycle
+                                       around a replay clear, walker returns in both orders
+``+test=conflicts +seed=4``            waiting writes with writes to the entry's line behind them, a full
+                                       conflict queue, order on one index, conflict-heavy traffic
+``+test=walk_full +seed=5``            full walk queue with pace 0, replay share of the media port, pace
+                                       accumulator rates, log wrap of the smallest log and the checkpoint
+``+test=recovery +seed=6``             recovery over torn, stale and single-bit-error records, host data
+                                       with a correctable error, a missing checkpoint, and a second power
+                                       failure after a discarded record
+``+test=errors +seed=7``               CRC, marker and ECC errors in normal operation, counters, error
+                                       address and number, interrupts, write-one-to-clear and
+                                       write-to-zero, traffic after a poisoned record
+``+test=registers +seed=8``            every register, read-only and unlisted offsets, ERROR on sizes
+                                       other than 32 bits, pipelined transfers, access in core reset,
+                                       configuration locked while open, ``LOG_SIZE`` out of range
+``+test=resets +seed=9``               each reset alone in mid-traffic with a request and a register
+                                       access in the first cycle after it, resets together, the minimum
+                                       length at both rates, and each reset in each cycle of a
+                                       register write
+``+test=rate_switch +seed=10``         ``rate_sel`` switched at random phases both ways with the engine
+                                       drained, reversals during a hand-over, requests and a register
+                                       read across each switch
+=====================================  ==================================================================
+
+Every run starts from random clock phases, a random ``rate_sel`` and
+random scan inputs during the power-on resets, with a read and a write
+offered before the foreground opens.
