@@ -161,10 +161,69 @@ def parse_header(line):
 # Hash table
 # ==================================================================
 
-def split_line(line):
-    """Table key (slice in bits 3:0, index in bits 10:4) and 23-bit tag."""
-    return line & 0x7FF, line >> 11 & 0x7FFFFF
+NUM_SLICES = 8
+SLICE_WAYS = {8: 2, 16: 1}
+SET_INDEX_BITS = 7
 
+
+def split_line(line, num_slices=NUM_SLICES):
+    """Set key (slice and set index, the low address bits) and tag of a line."""
+    low = (num_slices.bit_length() - 1) + SET_INDEX_BITS
+    return line & (1 << low) - 1, (line & LINE_MASK) >> low
+
+
+class Table:
+    """Latest-version table: a set of ways for every slice and set index.
+
+    Each way holds None (invalid) or (tag, sequence number). A line is
+    held in at most one way of its set.
+    """
+
+    def __init__(self, num_slices=NUM_SLICES):
+        if num_slices not in SLICE_WAYS:
+            raise ModelError("NUM_SLICES must be 8 or 16, not %r" % num_slices)
+        self.num_slices = num_slices
+        self.ways = SLICE_WAYS[num_slices]
+        self.sets = {}
+
+    def key(self, line):
+        return split_line(line, self.num_slices)[0]
+
+    def lookup(self, line):
+        """Way that holds the line and its number, or (None, None)."""
+        key, tag = split_line(line, self.num_slices)
+        for way, entry in enumerate(self.sets.get(key, ())):
+            if entry is not None and entry[0] == tag:
+                return way, entry[1]
+        return None, None
+
+    def write_way(self, line):
+        """Way that a host write to the line takes, None on a conflict."""
+        way, _ = self.lookup(line)
+        if way is not None:
+            return way
+        entries = self.sets.get(self.key(line), [None] * self.ways)
+        return next((way for way, entry in enumerate(entries) if entry is None), None)
+
+    def write(self, line, way, seq):
+        key, tag = split_line(line, self.num_slices)
+        self.sets.setdefault(key, [None] * self.ways)[way] = (tag, seq)
+
+    def clear(self, line, seq):
+        """Replay clear; True when it is effective."""
+        way, current = self.lookup(line)
+        if way is None or current != seq:
+            return False
+        key = self.key(line)
+        self.sets[key][way] = None
+        if not any(self.sets[key]):
+            del self.sets[key]
+        return True
+
+    def entries(self):
+        """Valid entries as {(set key, way): (tag, number)}."""
+        return {(key, way): entry for key, entries in self.sets.items()
+                for way, entry in enumerate(entries) if entry is not None}
 
 
 # ==================================================================
@@ -199,6 +258,8 @@ class Media:
     of every line. With hold_writes set, accepted writes stay volatile
     until settle() or power_fail(), and power_fail() can lose any of them,
     as long as a lost write also loses every later write to its line.
+    A lost write stands for a media fault beyond the persistence that the
+    engine assumes, which only the recovery rules must survive.
     Returns come back after return_latency cycles, one a cycle, oldest,
     newest or random first.
     """
@@ -352,13 +413,24 @@ class Engine:
 
     Host commands and replay commands are two FIFO streams, so each
     stream keeps its own order at the media port.
+
+    ECC_CORRECTED counts, as the hardware does, every word with a nonzero
+    correctable syndrome in every walker read return: header and data
+    lines, the checkpoint line, and returns discarded after the end of a
+    recovery walk.
+
+    num_slices is NUM_SLICES of the hardware: 8 slices of two ways or 16
+    slices of one way.
     """
 
-    def __init__(self, media=None):
+    def __init__(self, media=None, num_slices=NUM_SLICES):
         self.media = media if media is not None else Media()
+        self.num_slices = num_slices
         self.host_queue = collections.deque()
         self.host_returns = []
         self.cycle = 0
+        self.fabric_in_reset = False
+        self.core_in_reset = False
         self.reset()
 
     # ------------------------------------------------------------------
@@ -390,7 +462,7 @@ class Engine:
         self.accumulator = 0
         self.strobe = False
 
-        self.table = {}
+        self.table = Table(self.num_slices)
         self.conflict_queue = []
         self.walk_queue = collections.deque()
         self.inflight = {}
@@ -411,8 +483,7 @@ class Engine:
 
     @property
     def log_size(self):
-        code = self.log_size_code if 9 <= self.log_size_code <= 20 else 9
-        return 1 << code
+        return 1 << self.log_size_code
 
     def header_address(self, seq):
         return (self.log_base + 2 * (seq % self.log_size)) & LINE_MASK
@@ -476,7 +547,8 @@ class Engine:
         elif offset == 0x014 and closed:
             self.log_base = self.log_base & MASK32 | (value & 3) << 32
         elif offset == 0x018 and closed:
-            self.log_size_code = value & 0x1F
+            code = value & 0x1F
+            self.log_size_code = code if 9 <= code <= 20 else 9
         elif offset == 0x01C and closed:
             self.log_head = value
         elif offset == 0x02C:
@@ -489,6 +561,22 @@ class Engine:
             self.irq_status &= ~value
         elif offset == 0x048:
             self.irq_enable = value & 7
+
+    def ahb_transfer(self, offset, write=False, value=0, size=2):
+        """One AHB-Lite transfer as (response, read data).
+
+        The response is None while ahb_hreadyout is held low, which is the
+        case throughout a fabric reset. The wait states of the handshake
+        and the ERROR tail after a core reset are not modelled.
+        """
+        if self.fabric_in_reset:
+            return None, 0
+        if self.core_in_reset or size != 2:
+            return "ERROR", 0
+        if write:
+            self.reg_write(offset, value)
+            return "OKAY", 0
+        return "OKAY", self.reg_read(offset)
 
     def _count_corrected(self, statuses):
         self.ecc_corrected = min(MASK32, self.ecc_corrected + statuses.count(CORRECTED))
@@ -590,12 +678,13 @@ class Engine:
             return
 
         self.walker_reads -= 1
+        decoded = decode_line(returned.data, returned.ecc)
+        self._count_corrected(decoded[1])
         slot = returned.tag >> 1 & 0x7F
         beat = returned.tag & 1
         owner = self.slot_owner.get(slot)
         if owner is None:
             return
-        decoded = decode_line(returned.data, returned.ecc)
         if owner == "checkpoint":
             self.recovery["checkpoint"] = decoded
             del self.slot_owner[slot]
@@ -611,7 +700,6 @@ class Engine:
             self.walker_reads += 1
 
     def _home_write(self, seq, home, data, statuses, passed):
-        self._count_corrected(statuses)
         if passed:
             ecc = home_ecc(data, statuses)
             self._count_poisoned(statuses.count(UNCORRECTABLE))
@@ -638,17 +726,16 @@ class Engine:
 
     def _eligible(self, position):
         waiting = self.conflict_queue[position]
-        if waiting.cleared:
-            return True
-        key = split_line(waiting.request.line)[0]
-        ahead = any(split_line(other.request.line)[0] == key
-                    for other in self.conflict_queue[:position])
-        return waiting.reason == "blocked" and not ahead
+        key = self.table.key(waiting.request.line)
+        if any(self.table.key(other.request.line) == key
+               for other in self.conflict_queue[:position]):
+            return False
+        return waiting.reason == "blocked" or waiting.cleared
 
     def _blocked(self, key, waiting):
         queue = self.conflict_queue
         ahead = queue[:queue.index(waiting)] if waiting is not None else queue
-        return any(split_line(other.request.line)[0] == key for other in ahead)
+        return any(self.table.key(other.request.line) == key for other in ahead)
 
     def _intake_step(self):
         for position in range(len(self.conflict_queue)):
@@ -664,15 +751,14 @@ class Engine:
 
     def _decide(self, request, waiting):
         """Host lookup; waiting is the conflict-queue entry of a retry."""
-        key, tag = split_line(request.line)
-        blocked = self._blocked(key, waiting)
-        entry = self.table.get(key)
+        blocked = self._blocked(self.table.key(request.line), waiting)
 
         if request.write:
             seq = self.tail
             self.tail = advance(self.tail)
-            if not blocked and (entry is None or entry[0] == tag):
-                self.table[key] = (tag, seq)
+            way = None if blocked else self.table.write_way(request.line)
+            if way is not None:
+                self.table.write(request.line, way, seq)
                 self._log_record(seq, request)
                 self._leave_queue(waiting)
                 self.stats["writes_accepted"] += 1
@@ -682,10 +768,8 @@ class Engine:
             self.stats["writes_" + outcome] += 1
         else:
             if not blocked:
-                if entry is not None and entry[0] == tag:
-                    line = self.data_address(entry[1])
-                else:
-                    line = request.line
+                _, entry_seq = self.table.lookup(request.line)
+                line = request.line if entry_seq is None else self.data_address(entry_seq)
                 self.host_commands.append(Command(False, line, "read", tag=request.tag & 0xFF))
                 self._leave_queue(waiting)
                 return
@@ -745,15 +829,16 @@ class Engine:
         if noop:
             self.inflight[seq] = WalkRecord(seq, line, "noop")
             return
-        key, tag = split_line(line)
-        entry = self.table.get(key)
-        if entry == (tag, seq):
+        way, entry_seq = self.table.lookup(line)
+        if way is None:
+            # Only this record's own clear can free its line's way, and
+            # that comes after this lookup.
+            raise ModelError("record %d finds its line 0x%x in no way" % (seq, line))
+        if entry_seq == seq:
             self.inflight[seq] = WalkRecord(seq, line, "current")
             self._walker_read(seq)
         else:
-            # An entry of another line, or an invalid one, cannot supersede
-            # this record, so only a same-tag number is kept.
-            superseding = entry[1] if entry is not None and entry[0] == tag else None
+            superseding = entry_seq if is_older(seq, entry_seq) and is_older(entry_seq, self.tail) else None
             self.inflight[seq] = WalkRecord(seq, line, "superseded", superseding)
 
     def _replay_in_order(self):
@@ -771,7 +856,6 @@ class Engine:
         fields = parse_header(header)
         passed = (fields.marker == MARKER_RECORD and fields.seq == record.seq
                   and fields.home == record.line and fields.crc_matches(data))
-        self._count_corrected(record.lines[0][1])
         self._home_write(record.seq, record.line, data, statuses, passed)
         del self.slot_owner[record.seq % LINE_BUFFER_SLOTS]
         self.stats["replayed"] += 1
@@ -793,12 +877,11 @@ class Engine:
             self.head = advance(self.head)
 
     def _clear(self, record):
-        key, tag = split_line(record.line)
-        if self.table.get(key) != (tag, record.seq):
+        if not self.table.clear(record.line, record.seq):
             return
-        del self.table[key]
+        key = self.table.key(record.line)
         for waiting in self.conflict_queue:
-            if split_line(waiting.request.line)[0] == key:
+            if self.table.key(waiting.request.line) == key:
                 waiting.cleared = True
 
     def _checkpoint_step(self):
@@ -865,7 +948,7 @@ class Engine:
 
     def _recover_record(self, record):
         recovery = self.recovery
-        header, header_statuses = record.lines[0]
+        header, _ = record.lines[0]
         data, statuses = record.lines[1]
         fields = parse_header(header)
         kind_ok = fields.marker in (MARKER_RECORD, MARKER_NOOP)
@@ -880,11 +963,9 @@ class Engine:
         del self.slot_owner[record.seq % LINE_BUFFER_SLOTS]
         recovery["expected"] = advance(record.seq)
         if fields.marker == MARKER_RECORD:
-            self._count_corrected(header_statuses)
             self._home_write(record.seq, fields.home, data, statuses, True)
             self.stats["recovered"] += 1
         else:
-            self._count_corrected(header_statuses)
             self.stats["recovered_noops"] += 1
 
     def _finish_recovery(self, end):
@@ -956,10 +1037,10 @@ def scenario_basic():
 def scenario_conflict():
     engine = Engine()
     open_engine(engine, pace=0)
-    line_a, line_b = 0x25, 0x25 | 1 << 11
+    line_a, line_b, line_c = 0x25, 0x25 | 1 << 10, 0x25 | 2 << 10
     engine.host_queue.extend([write_request(line_a, line_value(1)),
                               write_request(line_b, line_value(2)),
-                              write_request(line_a, line_value(3)),
+                              write_request(line_c, line_value(3)),
                               read_request(line_b, 7)])
 
     # The walk runs only while a write waits, so the last record stays in the log.
@@ -970,6 +1051,7 @@ def scenario_conflict():
     return engine, {"queue_empty_at": waited,
                     "home_a": hex(home_data(engine, line_a)[0]),
                     "home_b": hex(home_data(engine, line_b)[0]),
+                    "home_c": hex(home_data(engine, line_c)[0]),
                     "read_b": hex(engine.host_returns[0][1])}
 
 

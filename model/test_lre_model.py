@@ -10,17 +10,17 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lre_model import (  # noqa: E402
-    CLEAN, CORRECTED, UNCORRECTABLE, IRQ_CRC, IRQ_POISON, IRQ_RECOVERY, MARKER_CHECKPOINT,
-    MARKER_NOOP, MARKER_RECORD, REGISTERS, Engine, HostRequest, Media, check_byte, crc32c,
-    decode_line, decode_word, drain, encode_line, header_line, home_data, line_value,
-    open_engine, parse_header, poison_byte, power_cycle, read_request, record_crc,
-    split_line, write_request)
+    CLEAN, COLUMNS, CORRECTED, UNCORRECTABLE, IRQ_CRC, IRQ_POISON, IRQ_RECOVERY,
+    MARKER_CHECKPOINT, MARKER_NOOP, MARKER_RECORD, REGISTERS, Engine, HostRequest, Media,
+    ModelError, Table, check_byte, crc32c, decode_line, decode_word, drain, encode_line,
+    header_line, home_data, line_value, open_engine, parse_header, poison_byte, power_cycle,
+    read_request, record_crc, split_line, write_request)
 
 LOG_BASE = 0x1000000
 
 
-def same_index(line, way):
-    return line | way << 11
+def same_set(line, number, num_slices=8):
+    return line | number << (10 if num_slices == 8 else 11)
 
 
 def log_line(seq, beat):
@@ -100,7 +100,7 @@ class OrderTest(unittest.TestCase):
                          [(1, line_value(1)), (2, line_value(2)), (3, line_value(3))])
         self.assertEqual(home_data(engine, line), (line_value(3), [CLEAN] * 4))
         self.assertEqual(engine.stats["superseded"], 2)
-        self.assertEqual(engine.table, {})
+        self.assertEqual(engine.table.entries(), {})
 
     def test_read_before_write_returns_old_data(self):
         engine = Engine()
@@ -142,34 +142,81 @@ class ConflictTest(unittest.TestCase):
         open_engine(engine, pace=0)
         first = engine.tail
         line_a = 0x25
-        line_b = same_index(line_a, 1)
-        line_c = 0x26
+        line_b = same_set(line_a, 1)
+        line_c = same_set(line_a, 2)
+        line_d = 0x26
         engine.host_queue.extend([write_request(line_a, line_value(1)),
                                   write_request(line_b, line_value(2)),
-                                  write_request(line_a, line_value(3)),
+                                  write_request(line_c, line_value(3)),
+                                  write_request(line_a, line_value(4)),
                                   read_request(line_b, 7),
-                                  write_request(line_c, line_value(4))])
-        engine.run(6)
+                                  write_request(line_d, line_value(5))])
+        engine.run(7)
 
-        # Other indices pass the waiting requests
-        self.assertEqual([waiting.reason for waiting in engine.conflict_queue],
-                         ["conflict", "blocked", "blocked"])
-        self.assertEqual(engine.table[split_line(line_c)[0]], (0, first + 3))
+        # Two ways hold A and B, C conflicts, and other sets pass the waiting requests
+        self.assertEqual([(waiting.reason, waiting.request.line) for waiting in engine.conflict_queue],
+                         [("conflict", line_c), ("blocked", line_a), ("blocked", line_b)])
+        key = split_line(line_a)[0]
+        self.assertEqual(engine.table.entries(),
+                         {(key, 0): (0, first), (key, 1): (1, first + 1),
+                          (split_line(line_d)[0], 0): (0, first + 4)})
+        self.assertTrue(engine.reg_read(REGISTERS["STATUS"]) & 0x8)
 
         engine.run_until(lambda: not engine.conflict_queue and engine.host_returns)
         engine.reg_write(REGISTERS["PACE"], 0x8000)
         drain(engine)
 
-        noops = [command.seq - first for command in headers(engine, "noop")]
+        # The clear of A lets C into way 0, A meets a conflict again and
+        # waits for the clear of B.
+        noops = [(command.seq - first, command.home) for command in headers(engine, "noop")]
         records = [(command.seq - first, command.home) for command in headers(engine, "header")]
-        self.assertEqual(noops, [1, 2, 5])
-        self.assertEqual(records, [(0, line_a), (3, line_c), (4, line_b), (6, line_a)])
+        self.assertEqual(noops, [(2, line_c), (3, line_a), (6, line_a)])
+        self.assertEqual(records, [(0, line_a), (1, line_b), (4, line_d), (5, line_c), (7, line_a)])
         self.assertEqual([command.seq - first for command in engine.media.accepted
-                          if command.kind in ("header", "noop")], list(range(7)))
+                          if command.kind in ("header", "noop")], list(range(8)))
         self.assertEqual(engine.host_returns[0][:2], (7, line_value(2)))
-        self.assertEqual(home_data(engine, line_a)[0], line_value(3))
+        for line, number in ((line_a, 4), (line_b, 2), (line_c, 3), (line_d, 5)):
+            self.assertEqual(home_data(engine, line)[0], line_value(number))
+        self.assertEqual(engine.table.entries(), {})
+
+    def test_one_way_slices(self):
+        engine = Engine(num_slices=16)
+        open_engine(engine, pace=0)
+        first = engine.tail
+        line_a = 0x25
+        line_b = same_set(line_a, 1, 16)
+        self.assertEqual(split_line(line_a, 16)[0], split_line(line_b, 16)[0])
+        two_way = Table()
+        two_way.write(line_a, two_way.write_way(line_a), 1)
+        self.assertEqual(two_way.write_way(line_b), 1)
+        engine.host_queue.extend([write_request(line_a, line_value(1)),
+                                  write_request(line_b, line_value(2))])
+        engine.run(3)
+        self.assertEqual([waiting.reason for waiting in engine.conflict_queue], ["conflict"])
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        drain(engine)
+        self.assertEqual([command.seq - first for command in headers(engine, "noop")], [1])
         self.assertEqual(home_data(engine, line_b)[0], line_value(2))
-        self.assertEqual(home_data(engine, line_c)[0], line_value(4))
+
+    def test_way_choice(self):
+        table = Table()
+        line_a, line_b, line_c = 0x3FF, same_set(0x3FF, 1), same_set(0x3FF, 2)
+        self.assertEqual(split_line(line_a), (0x3FF, 0))
+        self.assertEqual(split_line((1 << 34) - 1), (0x3FF, (1 << 24) - 1))
+        self.assertEqual(split_line((1 << 34) - 1, 16), (0x7FF, (1 << 23) - 1))
+        table.write(line_a, table.write_way(line_a), 10)
+        table.write(line_b, table.write_way(line_b), 11)
+        self.assertIsNone(table.write_way(line_c))
+        self.assertEqual(table.write_way(line_b), 1)
+
+        # A freed way 0 goes to the next line, way 1 keeps B
+        self.assertFalse(table.clear(line_a, 9))
+        self.assertTrue(table.clear(line_a, 10))
+        self.assertEqual(table.write_way(line_c), 0)
+        table.write(line_c, 0, 12)
+        self.assertEqual((table.lookup(line_b), table.lookup(line_c), table.lookup(line_a)),
+                         ((1, 11), (0, 12), (None, None)))
+        self.assertRaises(ModelError, Engine, None, 4)
 
     def test_conflict_queue_full(self):
         engine = Engine()
@@ -177,8 +224,8 @@ class ConflictTest(unittest.TestCase):
         engine.host_queue.append(write_request(0x30, line_value(1)))
         engine.run(3)
         engine.media.ready = lambda cycle: False
-        for way in range(1, 6):
-            engine.host_queue.append(write_request(same_index(0x30, way), line_value(way + 1)))
+        for number in range(1, 7):
+            engine.host_queue.append(write_request(same_set(0x30, number), line_value(number + 1)))
         engine.run(20)
         self.assertEqual(len(engine.conflict_queue), 4)
         self.assertFalse(engine.fg_req_ready())
@@ -187,8 +234,54 @@ class ConflictTest(unittest.TestCase):
         engine.media.ready = lambda cycle: True
         engine.reg_write(REGISTERS["PACE"], 0x4000)
         drain(engine)
-        for way in range(6):
-            self.assertEqual(home_data(engine, same_index(0x30, way))[0], line_value(way + 1))
+        for number in range(7):
+            self.assertEqual(home_data(engine, same_set(0x30, number))[0], line_value(number + 1))
+
+    def test_read_alone_in_queue_keeps_conflict_waiting(self):
+        engine = Engine()
+        open_engine(engine, pace=0)
+        line_a = 0x51
+        engine.host_queue.extend([write_request(line_a, line_value(1)),
+                                  write_request(same_set(line_a, 1), line_value(2)),
+                                  write_request(same_set(line_a, 2), line_value(3)),
+                                  read_request(same_set(line_a, 3), 9)])
+        reads_alone = 0
+        for _ in range(400):
+            engine.step()
+            waiting = engine.conflict_queue
+            self.assertEqual(bool(engine.reg_read(REGISTERS["STATUS"]) & 0x8), bool(waiting))
+            if waiting and not any(entry.request.write for entry in waiting):
+                reads_alone += 1
+        self.assertGreater(reads_alone, 0)
+        self.assertEqual(engine.host_returns[0][0], 9)
+
+    def test_retry_waits_for_older_request_to_its_set(self):
+        # Every request to a set leaves the queue in the order it entered,
+        # whatever clears come in between.
+        rng = random.Random(11)
+        engine = Engine(Media(return_order="random", seed=11, return_latency=5))
+        open_engine(engine, pace=0x1000)
+        lines = [same_set(0x12, number) for number in range(5)] + [0x13, 0x14]
+        for number in range(300):
+            line = rng.choice(lines)
+            if rng.random() < 0.3:
+                engine.host_queue.append(read_request(line, number & 0xFF))
+            else:
+                engine.host_queue.append(write_request(line, line_value(number + 1)))
+        entered = []
+        left = []
+        previous = []
+        while not engine.idle():
+            engine.step()
+            current = list(engine.conflict_queue)
+            entered.extend(entry for entry in current if entry not in previous)
+            left.extend(entry for entry in previous if entry not in current)
+            previous = current
+        self.assertGreater(engine.stats["writes_conflict"], 10)
+        key = split_line(0x12)[0]
+        in_set = [entry for entry in entered if split_line(entry.request.line)[0] == key]
+        self.assertGreater(len(in_set), 20)
+        self.assertEqual([entry for entry in left if entry in in_set], in_set)
 
 
 # ==================================================================
@@ -210,6 +303,25 @@ class LimitTest(unittest.TestCase):
         engine.reg_write(REGISTERS["PACE"], 0x8000)
         drain(engine)
         self.assertEqual(home_data(engine, 512)[0], line_value(513))
+
+    def test_superseding_number_for_checkpoint(self):
+        engine = Engine()
+        open_engine(engine, pace=0)
+        first = engine.tail
+        line_a = 0x61
+        engine.host_queue.extend([write_request(line_a, line_value(1)),
+                                  write_request(same_set(line_a, 1), line_value(2)),
+                                  write_request(line_a, line_value(3)),
+                                  write_request(line_a, line_value(4))])
+        engine.run_until(lambda: engine.header_next == first + 4)
+        engine.reg_write(REGISTERS["PACE"], 0xFFFF)
+        engine.run_until(lambda: engine.head == first + 3)
+
+        # Records 0 and 2 are skipped, and the newest number kept is 3
+        self.assertEqual(engine.stats["superseded"], 2)
+        self.assertEqual(engine.superseding_max, first + 3)
+        drain(engine)
+        self.assertEqual(home_data(engine, line_a)[0], line_value(4))
 
     def test_log_full_forces_checkpoint(self):
         engine = Engine()
@@ -235,10 +347,10 @@ class LimitTest(unittest.TestCase):
         engine = Engine(Media(return_order="random", seed=3, return_latency=4))
         open_engine(engine, pace=0x6000)
         start = engine.tail
-        lines = [same_index(rng.randrange(16), rng.randrange(3)) for _ in range(24)]
+        lines = [same_set(rng.randrange(16), rng.randrange(4)) for _ in range(24)]
         latest = {}
         expected_reads = []
-        for number in range(1500):
+        for number in range(1800):
             line = rng.choice(lines)
             if rng.random() < 0.2:
                 engine.host_queue.append(read_request(line, number & 0xFF))
@@ -262,22 +374,23 @@ class LimitTest(unittest.TestCase):
 # Recovery
 # ==================================================================
 
-class RecoveryTest(unittest.TestCase):
+def logged_engine(values, pace=0):
+    media = Media(hold_writes=True)
+    engine = Engine(media)
+    open_engine(engine, pace=pace)
+    media.settle()
+    first = engine.tail
+    for line, value in values:
+        engine.host_queue.append(write_request(line, value))
+    engine.run_until(lambda: engine.header_next == first + len(values))
+    return engine, first
 
-    def logged_engine(self, values, pace=0):
-        media = Media(hold_writes=True)
-        engine = Engine(media)
-        open_engine(engine, pace=pace)
-        media.settle()
-        first = engine.tail
-        for line, value in values:
-            engine.host_queue.append(write_request(line, value))
-        engine.run_until(lambda: engine.header_next == first + len(values))
-        return engine, first
+
+class RecoveryTest(unittest.TestCase):
 
     def test_torn_record_with_single_bit_errors_before_it(self):
         values = [(0x500 + number, line_value(number + 1)) for number in range(8)]
-        engine, first = self.logged_engine(values)
+        engine, first = logged_engine(values)
         torn = first + 5
         power_cycle(engine, lost=lambda command: command.kind == "data" and command.seq == torn)
         engine.media.flip(log_line(first + 1, 0), data_bits=[70])
@@ -316,7 +429,7 @@ class RecoveryTest(unittest.TestCase):
             self.assertEqual(home_data(engine, line)[0], value)
 
     def test_lost_checkpoint_starts_at_log_head(self):
-        engine, first = self.logged_engine([(0x700, line_value(1))])
+        engine, first = logged_engine([(0x700, line_value(1))])
         power_cycle(engine)
         engine.media.flip(LOG_BASE + 2 * 512, data_bits=[64, 65])
         open_engine(engine, log_head=first)
@@ -328,7 +441,7 @@ class RecoveryTest(unittest.TestCase):
         # Record e is torn and e + 1 is complete. After the first recovery
         # ends the log at e, e + 1 must stay stale for the second one.
         line_a, line_b = 0x40, 0x41
-        engine, first = self.logged_engine([(line_a, line_value(1)), (line_b, line_value(2))])
+        engine, first = logged_engine([(line_a, line_value(1)), (line_b, line_value(2))])
         power_cycle(engine, lost=lambda command: command.kind == "data" and command.seq == first)
         open_engine(engine)
         self.assertEqual(engine.recovery_end, first)
@@ -348,7 +461,7 @@ class RecoveryTest(unittest.TestCase):
             rng = random.Random(seed)
             engine = Engine(Media(return_order="random", seed=seed, return_latency=3))
             open_engine(engine, pace=rng.choice([0x800, 0x4000, 0xFFFF]))
-            lines = [same_index(rng.randrange(8), rng.randrange(3)) for _ in range(12)]
+            lines = [same_set(rng.randrange(8), rng.randrange(4)) for _ in range(12)]
             for failure in range(2):
                 for _ in range(rng.randrange(100, 400)):
                     value = line_value(rng.randrange(1, 1 << 16))
@@ -421,7 +534,73 @@ class ErrorTest(unittest.TestCase):
         self.assertEqual(engine.reg_read(REGISTERS["ECC_POISONED"]), 4)
         self.assertEqual(engine.reg_read(REGISTERS["IRQ_STATUS"]) & IRQ_CRC, IRQ_CRC)
         self.assertTrue(engine.irq)
-        self.assertEqual(engine.table, {})
+        self.assertEqual(engine.table.entries(), {})
+
+    def test_ecc_corrected_counts_every_walker_return(self):
+        # One correctable bit in the checkpoint line, in both lines of a
+        # no-op, in a replayed record and in a record read beyond the end.
+        media = Media(hold_writes=True, return_latency=20)
+        engine = Engine(media)
+        open_engine(engine)
+        media.settle()
+        first = engine.tail
+        line_a = 0x25
+        writes = [(line_a, 1), (same_set(line_a, 1), 2), (same_set(line_a, 2), 3),
+                  (0x26, 4), (0x27, 5), (0x28, 6)]
+        engine.host_queue.extend(write_request(line, line_value(number)) for line, number in writes)
+        engine.run_until(lambda: engine.header_next == first + 6)
+        self.assertEqual([command.seq - first for command in headers(engine, "noop")][:1], [2])
+        torn = first + 4
+        power_cycle(engine, lost=lambda command: command.kind == "data" and command.seq == torn)
+
+        media.flip(LOG_BASE + 2 * 512, data_bits=[130])
+        media.flip(log_line(first + 2, 0), data_bits=[70])
+        media.flip(log_line(first + 2, 1), data_bits=[5])
+        media.flip(log_line(first, 1), ecc_bits=[3])
+        media.flip(log_line(first + 5, 0), data_bits=[200])
+        open_engine(engine)
+
+        self.assertEqual(engine.recovery_end, torn)
+        self.assertTrue(engine.reg_read(REGISTERS["STATUS"]) & 0x10)
+        reads = [command.line for command in media.accepted if command.kind == "log_read"]
+        self.assertIn(log_line(first + 5, 0), reads)
+        self.assertEqual(engine.reg_read(REGISTERS["ECC_CORRECTED"]), 5)
+        self.assertEqual(home_data(engine, line_a), (line_value(1), [CLEAN] * 4))
+
+    def test_ecc_corrected_counts_both_lines_of_a_replay(self):
+        engine = Engine()
+        open_engine(engine, pace=0)
+        first = engine.tail
+        engine.host_queue.append(write_request(0x910, line_value(3)))
+        engine.run_until(lambda: engine.header_next == first + 1)
+        engine.media.flip(log_line(first, 0), data_bits=[1, 64 + 2])
+        engine.media.flip(log_line(first, 1), ecc_bits=[31])
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        drain(engine)
+        self.assertEqual(engine.reg_read(REGISTERS["ECC_CORRECTED"]), 3)
+        self.assertEqual(home_data(engine, 0x910), (line_value(3), [CLEAN] * 4))
+
+    def test_double_bit_error_ends_recovery(self):
+        engine, first = logged_engine([(0x920 + number, line_value(number + 1)) for number in range(4)])
+        power_cycle(engine)
+        engine.media.flip(log_line(first + 2, 1), data_bits=[128, 129])
+        open_engine(engine)
+        self.assertEqual(engine.recovery_end, first + 2)
+        self.assertEqual(engine.crc_errors, 0)
+        self.assertEqual(home_data(engine, 0x921)[0], line_value(2))
+        self.assertEqual(home_data(engine, 0x922)[0], 0)
+
+    def test_poison_with_one_more_bit_error(self):
+        # A further error turns the poison syndrome into a column at
+        # exactly 16 data bit positions.
+        word = 0x0123456789ABCDEF
+        poison = poison_byte(word)
+        escapes = [bit for bit in range(64)
+                   if decode_word(word ^ 1 << bit, poison)[1] != UNCORRECTABLE]
+        self.assertEqual(escapes, [bit for bit in range(64) if COLUMNS[bit] ^ 0xFF in COLUMNS])
+        self.assertEqual(len(escapes), 16)
+        for bit in range(8):
+            self.assertEqual(decode_word(word, poison ^ 1 << bit)[1], UNCORRECTABLE)
 
     def test_poisoned_host_word_stays_poisoned(self):
         engine = Engine()
@@ -446,8 +625,12 @@ class RegisterTest(unittest.TestCase):
         engine = Engine()
         self.assertEqual(engine.reg_read(REGISTERS["ID"]), 0x4C524501)
         self.assertEqual(engine.reg_read(REGISTERS["LOG_SIZE"]), 9)
-        engine.reg_write(REGISTERS["LOG_SIZE"], 25)
-        self.assertEqual(engine.log_size, 512)
+        for code in (25, 8, 21, 0):
+            engine.reg_write(REGISTERS["LOG_SIZE"], 12)
+            engine.reg_write(REGISTERS["LOG_SIZE"], code)
+            self.assertEqual(engine.reg_read(REGISTERS["LOG_SIZE"]), 9)
+        engine.reg_write(REGISTERS["LOG_SIZE"], 0x20 | 20)
+        self.assertEqual(engine.reg_read(REGISTERS["LOG_SIZE"]), 20)
         engine.reg_write(REGISTERS["LOG_SIZE"], 12)
         engine.reg_write(REGISTERS["LOG_BASE_HI"], 0xFFFFFFFF)
         self.assertEqual(engine.reg_read(REGISTERS["LOG_BASE_HI"]), 3)
@@ -471,6 +654,27 @@ class RegisterTest(unittest.TestCase):
         engine.ecc_corrected = 5
         engine.reg_write(REGISTERS["ECC_CORRECTED"], 1)
         self.assertEqual(engine.reg_read(REGISTERS["ECC_CORRECTED"]), 0)
+
+
+    def test_register_port_responses(self):
+        engine = Engine()
+        self.assertEqual(engine.ahb_transfer(REGISTERS["ID"]), ("OKAY", 0x4C524501))
+        self.assertEqual(engine.ahb_transfer(REGISTERS["ID"], size=1), ("ERROR", 0))
+        self.assertEqual(engine.ahb_transfer(REGISTERS["PACE"], True, 0x1234), ("OKAY", 0))
+
+        # Fabric reset holds the port, the core keeps its registers
+        engine.fabric_in_reset = True
+        self.assertEqual(engine.ahb_transfer(REGISTERS["PACE"], True, 0x5678), (None, 0))
+        engine.fabric_in_reset = False
+        self.assertEqual(engine.ahb_transfer(REGISTERS["PACE"]), ("OKAY", 0x1234))
+
+        engine.core_in_reset = True
+        self.assertEqual(engine.ahb_transfer(REGISTERS["PACE"], True, 1), ("ERROR", 0))
+        self.assertEqual(engine.ahb_transfer(REGISTERS["PACE"]), ("ERROR", 0))
+        engine.core_in_reset = False
+        self.assertEqual(engine.ahb_transfer(REGISTERS["PACE"]), ("OKAY", 0x1234))
+        self.assertEqual(engine.ahb_transfer(0x100, True, 5), ("OKAY", 0))
+        self.assertEqual(engine.ahb_transfer(0x100), ("OKAY", 0))
 
 
 if __name__ == "__main__":
