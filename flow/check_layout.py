@@ -28,7 +28,8 @@ EAST_PORTS = re.compile(r"^(ahb_.*|hresetn|test_mode|scan_en|scan_in\[\d+\]|scan
 SCAN_FLOP   = re.compile(r"^SDFH")
 PLAIN_FLOP  = re.compile(r"^(DFFHQN|DFFHQ|DFFLQ)")
 LOCKUP      = re.compile(r"^DLL")
-REPEATER    = re.compile(r"^(BUF|HB|INV)")
+FILL_CELL   = re.compile(r"^(FILLER|DECAP)")
+REPEATER    = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_CELL  = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
@@ -148,9 +149,10 @@ def read_def(path):
             members.append((words[at + 1], words[at + 2]))
             at += 4
         nets[name] = members
-        wiring.extend(route_layers(words))
+        wiring.extend(route_segments(words, scale))
     design["nets"] = nets
-    design["net_layers"] = set(wiring)
+    design["net_layers"] = {layer for layer, _ in wiring}
+    design["wiring"] = wiring
 
     design["special"] = parts.get("SPECIALNETS", "")
     design["blockages"] = parts.get("BLOCKAGES", "")
@@ -158,13 +160,41 @@ def read_def(path):
     return design
 
 
-def route_layers(words):
-    layers = []
-    for at, word in enumerate(words):
-        if word in ("ROUTED", "NEW", "FIXED", "COVER") and at + 1 < len(words):
-            if re.match(r"^M\d+$", words[at + 1]):
-                layers.append(words[at + 1])
-    return layers
+def route_segments(words, scale):
+    """Layer and box of each wire of a net, vias as points on both layers."""
+    segments = []
+    layer = None
+    points = []
+
+    def close():
+        if layer and points:
+            xs = [p[0] for p in points]
+            ys = [p[1] for p in points]
+            segments.append((layer, (min(xs) / scale, min(ys) / scale, max(xs) / scale, max(ys) / scale)))
+
+    at = 0
+    while at < len(words):
+        word = words[at]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER") and at + 1 < len(words) and re.match(r"^M\d+$", words[at + 1]):
+            close()
+            layer = words[at + 1]
+            points = []
+            at += 2
+            continue
+        if word == "(" and layer and at + 2 < len(words):
+            last = points[-1] if points else (0, 0)
+            x = last[0] if words[at + 1] == "*" else int(words[at + 1])
+            y = last[1] if words[at + 2] == "*" else int(words[at + 2])
+            points.append((x, y))
+            at = words.index(")", at) + 1
+            continue
+        if word in ("+", ";"):
+            close()
+            layer = None
+            points = []
+        at += 1
+    close()
+    return segments
 
 
 def via_layers(body):
@@ -324,7 +354,9 @@ def main():
     parser.add_argument("--scan-settings", required=True)
     parser.add_argument("--flow-settings", required=True)
     parser.add_argument("--util-tolerance", type=float, default=1.0,
-                        help="points above the routed target allowed")
+                        help="points above the routed target allowed, and below it with --routed")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed: utilization must land on the target")
     args = parser.parse_args()
 
     failures = []
@@ -367,7 +399,11 @@ def main():
     cell_area = 0.0
     macro_area = 0.0
     counts = {"cells": 0, "macros": 0}
+    fill_count = 0
     for name, component in components.items():
+        if FILL_CELL.match(component["master"]):
+            fill_count += 1
+            continue
         box = component_box(component, masters)
         area = (box[2] - box[0]) * (box[3] - box[1])
         if masters[component["master"]]["block"]:
@@ -377,10 +413,14 @@ def main():
             cell_area += area
             counts["cells"] += 1
     utilization = 100 * (cell_area + macro_area) / (core_w * core_h - keepout_core)
-    print(f"info  cells {counts['cells']} ({cell_area:.1f} um2), macros {counts['macros']} ({macro_area:.1f} um2)")
+    print(f"info  cells {counts['cells']} ({cell_area:.1f} um2), macros {counts['macros']} ({macro_area:.1f} um2), "
+          f"{fill_count} fill cells left out")
     print(f"FIGURE utilization_pct {utilization:.2f}")
     check(utilization <= UTILIZATION_PCT + args.util_tolerance,
           f"utilization {utilization:.2f}% within {UTILIZATION_PCT}% + {args.util_tolerance} points")
+    if args.routed:
+        check(utilization >= UTILIZATION_PCT - args.util_tolerance,
+              f"routed utilization {utilization:.2f}% within {UTILIZATION_PCT}% - {args.util_tolerance} points")
 
     # Keep-out: routing blockages, no cells, no wiring below M6
     slack = 0.001
@@ -392,6 +432,12 @@ def main():
     low_shapes = [(layer, box) for layer, box in special_shapes(design)
                   if layer in KEEPOUT_LAYERS and overlaps(box, keepout)]
     check(not low_shapes, f"no supply wiring below M6 over the keep-out ({len(low_shapes)} shapes)")
+    inner = (keepout[0] + slack, keepout[1] + slack, keepout[2] - slack, keepout[3] - slack)
+    low_wires = [(layer, box) for layer, box in design["wiring"] if layer in KEEPOUT_LAYERS and overlaps(box, inner)]
+    if args.routed:
+        check(design["wiring"], f"signal wiring present in the routed DEF ({len(design['wiring'])} pieces)")
+    check(not low_wires, f"no signal wiring below M6 over the keep-out ({len(low_wires)} pieces"
+          f"{': ' + low_wires[0][0] if low_wires else ''})")
 
     # Macros
     macro_names = [n for n, c in components.items() if masters[c["master"]]["block"]]

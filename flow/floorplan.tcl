@@ -18,13 +18,16 @@ set dbu   [[$block getTech] getDbUnitsPerMicron]
 initialize_floorplan -die_area $die_box -core_area $core_box -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# Rows stop at the keep-out, so no rail is drawn over it
+# Rows stop at the keep-out, so no rail is drawn over it. The first row
+# above it stops there too: its lower rail would lie on the keep-out's
+# edge, where the routing blockages cut it off the grid.
 lassign $keepout_box keepout_x1 keepout_y1 keepout_x2 keepout_y2
 set keepout_right [expr {round($keepout_x2 * $dbu)}]
 set keepout_top   [expr {round($keepout_y2 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $keepout_top || [$box xMin] >= $keepout_right} {
+  set row_height [[$row getSite] getHeight]
+  if {[$box yMin] >= $keepout_top + $row_height || [$box xMin] >= $keepout_right} {
     continue
   }
   set site    [$row getSite]
@@ -71,16 +74,14 @@ proc place_macros {names sites} {
   }
 }
 
-# Slices in order, the ways of a slice side by side: row A takes the
-# first eight macros, row B the rest
+# Slices in order, way 0 then way 1 of each, as the sites are listed
 set slice_macros {}
 foreach name [macros_of fakeregfile_128x64] {
-  if {![regexp {slice\\?\[(\d+)\\?\]} $name -> index]} {
-    error "no slice number in macro name $name"
+  if {![regexp {slice\\?\[(\d+)\\?\]} $name -> index] ||
+      ![regexp {way\\?\[(\d+)\\?\]} $name -> way]} {
+    error "no slice or way number in macro name $name"
   }
-  set way 0
-  regexp {way\\?\[(\d+)\\?\]} $name -> way
-  lappend slice_macros [list [expr {$index * 8 + $way}] $name]
+  lappend slice_macros [list [expr {$index * 2 + $way}] $name]
 }
 set slice_macros [lmap entry [lsort -integer -index 0 $slice_macros] {lindex $entry 1}]
 

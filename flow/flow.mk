@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# flow.mk: layout stages through placement and a trial tree
+# flow.mk: layout stages from the netlist to GDS
 # ------------------------------------------------------------------
 
 # Included from the top Makefile after tools/tools.mk. A stage runs again
@@ -11,32 +11,57 @@ PYTHON      ?= python3
 PNR_DIR     ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/lre_top.v
 PNR_MODES   ?= full derated shift
+PNR_CORNERS ?= slow fast
 PNR_SDC_DIR ?= constraints
 PNR_SDC     ?= $(PNR_SDC_DIR)/lre_full.sdc
-KIT_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+PNR_SDCS    := $(foreach mode,$(PNR_MODES),$(PNR_SDC_DIR)/lre_$(mode).sdc) $(PNR_SDC_DIR)/lre_common.sdc
+KIT_DIR     ?= $(FLOW_HOME)/platforms/asap7
+KIT_LEF_DIR ?= $(KIT_DIR)/lef
+
+# KLayout's Python module streams the GDS
+GDS_PYTHON  ?= $(PYTHON_EXE)
+GDS_LEFS    := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+               $(foreach flavor,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+               $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256,$(KIT_LEF_DIR)/$(macro).lef)
+GDS_CELLS   := $(foreach flavor,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+# The kit's SRAM macros have no layout and stay empty cells in the GDS
+GDS_ALLOW_EMPTY ?= ^fake
 
 # Frozen outline: the synthesized cell area (um2) that sizes the core
 FLOORPLAN_CELL_AREA ?=
 
-PNR_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+PNR_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SDC_DIR=$(PNR_SDC_DIR) \
           PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) -exit
 
-.PHONY: floorplan place cts_trial pictures util pnr_timing FORCE
+.PHONY: floorplan place clock_tree cts cts_trial global_route antenna detailed_route route fill final gds
+.PHONY: pictures util util_routed pnr_timing cts_timing route_timing final_timing FORCE
 
-floorplan: $(PNR_DIR)/power.odb
-place:     $(PNR_DIR)/place.odb pnr_timing
-cts_trial: $(PNR_DIR)/cts_trial.odb $(PNR_DIR)/clock_trial.rpt
+floorplan:      $(PNR_DIR)/power.odb
+place:          $(PNR_DIR)/place.odb pnr_timing
+clock_tree:     $(PNR_DIR)/clock_tree.odb
+cts:            $(PNR_DIR)/cts.odb cts_timing
+cts_trial:      cts
+global_route:   $(PNR_DIR)/global_route.odb
+antenna:        $(PNR_DIR)/antenna.odb
+detailed_route: $(PNR_DIR)/detailed_route.odb
+route:          detailed_route
+fill:           $(PNR_DIR)/fill.odb
+final:          $(PNR_DIR)/final.odb final_timing
+gds:            $(PNR_DIR)/final.gds
 
 # ------------------------------------------------------------------
 # Input hashes
 # ------------------------------------------------------------------
 
-# $(call inputs,STAGE,FILES,SETTINGS) writes STAGE.inputs only when the
-# hash of FILES and SETTINGS differs from the one recorded
+# $(call inputs,STAGE,FILES,SETTINGS,HASHED) writes STAGE.inputs only when
+# the hash of FILES, HASHED and SETTINGS differs from the one recorded.
+# HASHED files are no prerequisites: the netlist is hashed there, so that
+# a layout target never starts synthesis on its own.
 define inputs
 $(PNR_DIR)/$(1).inputs: $(2) FORCE
 	@mkdir -p $(PNR_DIR)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@sha256sum $(2) $(4) > $$@.new && echo '$(3)' >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -48,18 +73,24 @@ endef
 
 SETUP = flow/setup.tcl flow/flow.mk
 
-$(eval $(call inputs,area,$(SETUP) flow/area.tcl $(PNR_NETLIST)))
-$(eval $(call inputs,floorplan,$(SETUP) flow/floorplan.py flow/floorplan.tcl $(PNR_NETLIST) \
-  $(PNR_DIR)/synth_area.rpt,$(FLOORPLAN_CELL_AREA)))
+$(eval $(call inputs,area,$(SETUP) flow/area.tcl flow/scan_settings.tcl,,$(PNR_NETLIST)))
+$(eval $(call inputs,floorplan,$(SETUP) flow/floorplan.py flow/floorplan.tcl \
+  $(PNR_DIR)/synth_area.rpt,$(FLOORPLAN_CELL_AREA),$(PNR_NETLIST)))
 $(eval $(call inputs,taps,$(SETUP) flow/taps.tcl $(PNR_DIR)/floorplan.odb))
 $(eval $(call inputs,power,$(SETUP) flow/power.tcl $(PNR_DIR)/taps.odb))
 $(eval $(call inputs,scan_swap,$(SETUP) flow/scan_swap.tcl flow/scan_settings.tcl $(PNR_DIR)/power.odb))
-$(eval $(call inputs,global_place,$(SETUP) flow/global_place.tcl $(PNR_SDC) $(PNR_DIR)/scan_swap.odb))
+$(eval $(call inputs,global_place,$(SETUP) flow/global_place.tcl $(PNR_SDCS) $(PNR_DIR)/scan_swap.odb))
 $(eval $(call inputs,scan_stitch,$(SETUP) flow/scan_stitch.tcl flow/scan_settings.tcl \
   $(PNR_DIR)/global_place.odb))
-$(eval $(call inputs,place,$(SETUP) flow/place.tcl $(PNR_SDC) $(PNR_DIR)/scan_stitch.odb))
-$(eval $(call inputs,cts_trial,$(SETUP) flow/cts_trial.tcl $(PNR_SDC) $(PNR_DIR)/place.odb \
+$(eval $(call inputs,place,$(SETUP) flow/place.tcl $(PNR_SDCS) $(PNR_DIR)/scan_stitch.odb))
+$(eval $(call inputs,clock_tree,$(SETUP) flow/clock_tree.tcl $(PNR_SDCS) $(PNR_DIR)/place.odb \
   $(PNR_DIR)/floorplan_geometry.tcl))
+$(eval $(call inputs,cts,$(SETUP) flow/cts.tcl $(PNR_SDCS) $(PNR_DIR)/clock_tree.odb))
+$(eval $(call inputs,global_route,$(SETUP) flow/global_route.tcl $(PNR_SDCS) $(PNR_DIR)/cts.odb))
+$(eval $(call inputs,antenna,$(SETUP) flow/antenna.tcl $(PNR_DIR)/global_route.odb))
+$(eval $(call inputs,detailed_route,$(SETUP) flow/detailed_route.tcl $(PNR_SDCS) $(PNR_DIR)/antenna.odb))
+$(eval $(call inputs,fill,$(SETUP) flow/fill.tcl $(PNR_DIR)/detailed_route.odb))
+$(eval $(call inputs,final,$(SETUP) flow/final.tcl $(PNR_SDCS) $(PNR_DIR)/fill.odb))
 
 # ------------------------------------------------------------------
 # Stages
@@ -74,46 +105,41 @@ $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs
 	  $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA))
 	$(call stage,floorplan)
 
-$(PNR_DIR)/taps.odb: $(PNR_DIR)/taps.inputs
-	$(call stage,taps)
+STAGES := taps power scan_swap global_place scan_stitch place clock_tree cts global_route antenna \
+          detailed_route fill final
 
-$(PNR_DIR)/power.odb: $(PNR_DIR)/power.inputs
-	$(call stage,power)
+$(foreach name,$(STAGES),$(eval $(PNR_DIR)/$(name).odb: $(PNR_DIR)/$(name).inputs ; $$(call stage,$(name))))
 
-$(PNR_DIR)/scan_swap.odb: $(PNR_DIR)/scan_swap.inputs
-	$(call stage,scan_swap)
-
-$(PNR_DIR)/global_place.odb: $(PNR_DIR)/global_place.inputs
-	$(call stage,global_place)
-
-$(PNR_DIR)/scan_stitch.odb: $(PNR_DIR)/scan_stitch.inputs
-	$(call stage,scan_stitch)
-
-$(PNR_DIR)/place.odb: $(PNR_DIR)/place.inputs
-	$(call stage,place)
-
-$(PNR_DIR)/cts_trial.odb: $(PNR_DIR)/cts_trial.inputs
-	$(call stage,cts_trial)
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/stream_gds.py
+	$(GDS_PYTHON) flow/stream_gds.py --def $(PNR_DIR)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(PNR_DIR)/gds.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(PNR_DIR)/gds.log; exit 1; }
 
 # ------------------------------------------------------------------
-# Timing by mode
+# Timing by mode and corner
 # ------------------------------------------------------------------
 
-# $(call mode_report,STAGE,MODE,EXTRA) times one saved stage in one mode
+# $(call mode_report,STAGE,MODE,CORNER,WIRES) times one saved stage
 define mode_report
-$(PNR_DIR)/timing_$(1)_$(2).rpt: $(PNR_DIR)/$(1).odb flow/report_timing.tcl $(PNR_SDC_DIR)/lre_$(2).sdc
-	PNR_STAGE=$(1) PNR_MODE=$(2) PNR_MODE_SDC=$(PNR_SDC_DIR)/lre_$(2).sdc $(3) \
-	  $(PNR_RUN) flow/report_timing.tcl > $(PNR_DIR)/timing_$(1)_$(2).log 2>&1 \
-	  || { tail -n 30 $(PNR_DIR)/timing_$(1)_$(2).log; exit 1; }
+$(PNR_DIR)/timing_$(1)_$(2)_$(3).rpt: $(PNR_DIR)/$(1).odb flow/report_timing.tcl $(PNR_SDCS)
+	PNR_STAGE=$(1) PNR_MODE=$(2) PNR_CORNER=$(3) PNR_PARASITICS=$(4) \
+	  $(PNR_RUN) flow/report_timing.tcl > $(PNR_DIR)/timing_$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/timing_$(1)_$(2)_$(3).log; exit 1; }
 endef
 
-$(foreach mode,$(PNR_MODES),$(eval $(call mode_report,place,$(mode))))
-$(foreach mode,$(PNR_MODES),$(eval $(call mode_report,cts_trial,$(mode),PNR_PROPAGATED=1)))
+$(foreach mode,$(PNR_MODES),$(eval $(call mode_report,place,$(mode),slow,placement)))
+$(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS), \
+  $(eval $(call mode_report,cts,$(mode),$(corner),placement)) \
+  $(eval $(call mode_report,global_route,$(mode),$(corner),global_routing)) \
+  $(eval $(call mode_report,final,$(mode),$(corner),extraction))))
 
-pnr_timing: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/timing_place_$(mode).rpt)
+mode_reports = $(foreach mode,$(PNR_MODES),$(foreach corner,$(2),$(PNR_DIR)/timing_$(1)_$(mode)_$(corner).rpt))
 
-$(PNR_DIR)/clock_trial.rpt: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/timing_cts_trial_$(mode).rpt)
-	cat $^ > $@
+pnr_timing:   $(call mode_reports,place,slow)
+cts_timing:   $(call mode_reports,cts,$(PNR_CORNERS))
+route_timing: $(call mode_reports,global_route,$(PNR_CORNERS))
+final_timing: $(call mode_reports,final,$(PNR_CORNERS))
 
 # ------------------------------------------------------------------
 # Pictures and checks
@@ -126,8 +152,13 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/pictures.tcl
 	  $(OPENROAD_CMD) -no_init -exit flow/pictures.tcl > $(PNR_DIR)/pictures_$*.log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/pictures_$*.log; exit 1; }
 
-pictures: $(PNR_DIR)/power.png $(PNR_DIR)/place.png
+pictures: $(PNR_DIR)/power.png $(PNR_DIR)/place.png $(PNR_DIR)/cts.png $(PNR_DIR)/final.png
+
+CHECK_LAYOUT = $(PYTHON) flow/check_layout.py --lef-dir $(KIT_LEF_DIR) \
+               --scan-settings flow/scan_settings.tcl --flow-settings flow/setup.tcl
 
 util: $(PNR_DIR)/place.def
-	$(PYTHON) flow/check_layout.py --def $< --lef-dir $(KIT_LEF_DIR) \
-	  --scan-settings flow/scan_settings.tcl --flow-settings flow/setup.tcl
+	$(CHECK_LAYOUT) --def $<
+
+util_routed: $(PNR_DIR)/final.def
+	$(CHECK_LAYOUT) --def $< --routed

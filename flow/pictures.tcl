@@ -15,12 +15,15 @@ foreach master {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256} {
 }
 read_def $build_dir/$stage.def
 
-# Layout: cells, macros, pins and the grid above M4
+# Layout: cells, macros and pins, without wiring
+save_image -resolution 0.25 -display_option {Layers/* false} $build_dir/$stage.png
+
+# Wiring and the grid above M4
 set layout_options {}
 foreach layer {M1 M2 M3 M4} {
   lappend layout_options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$layout_options $build_dir/$stage.png
+save_image -resolution 0.25 {*}$layout_options $build_dir/${stage}_wiring.png
 
 # Congestion estimated from the placement (RUDY)
 save_image -resolution 0.25 \

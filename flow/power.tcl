@@ -44,7 +44,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+# The offset keeps every strap clear of the ends of the M4 supply pins,
+# where a strap that covers a pin only in part gets no via
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

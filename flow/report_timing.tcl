@@ -1,31 +1,53 @@
 # ------------------------------------------------------------------
-# report_timing.tcl: worst paths of one mode on a saved stage
+# report_timing.tcl: one mode at one corner on a saved stage
 # ------------------------------------------------------------------
 
+set stage  $::env(PNR_STAGE)
+set mode   $::env(PNR_MODE)
+set corner $::env(PNR_CORNER)
+set stage_corners [list $corner]
 source flow/setup.tcl
-
-set stage $::env(PNR_STAGE)
-set mode  $::env(PNR_MODE)
-set sdc_file $::env(PNR_MODE_SDC)
-
+set modes [list $mode]
 load_stage $stage
-read_constraints
-if {[info exists ::env(PNR_PROPAGATED)]} {
-  set_propagated_clock [all_clocks]
-}
-estimate_parasitics -placement
 
-set report [open $build_dir/timing_${stage}_$mode.rpt w]
-puts $report "mode $mode, stage $stage, SDC $sdc_file"
-puts $report [format "%-24s %.1f" worst_setup_slack_ps [sta::worst_slack -max]]
-puts $report [format "%-24s %.1f" total_negative_slack_ps [sta::total_negative_slack -max]]
-puts $report [format "%-24s %.1f" worst_hold_slack_ps [sta::worst_slack -min]]
+# Wires as the stage knows them: placed, globally routed or extracted
+set parasitics [dict get {
+  placement      {estimate_parasitics -placement}
+  global_routing {estimate_parasitics -global_routing}
+  extraction     {extract_parasitics -for_timing}
+} $::env(PNR_PARASITICS)]
+if {$::env(PNR_PARASITICS) eq "extraction"} {
+  lappend parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+set propagated [expr {$stage ni {place}}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+read_modes $parasitics
+
+set name ${stage}_${mode}_$corner
+set report [open $build_dir/timing_$name.rpt w]
+puts $report "stage $stage, mode $mode, corner $corner, wires $::env(PNR_PARASITICS)"
+puts $report [format "%-24s %.1f" setup_wns_ps [worst_slack -max]]
+puts $report [format "%-24s %.1f" setup_tns_ps [total_negative_slack -max]]
+puts $report [format "%-24s %.1f" hold_wns_ps [worst_slack -min]]
+puts $report [format "%-24s %.1f" hold_tns_ps [total_negative_slack -min]]
+
+# Worst paths, with derates
+report_checks -path_delay max -group_path_count 20 -format end > $build_dir/timing_${name}_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end >> $build_dir/timing_${name}_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  > $build_dir/timing_${name}_worst.rpt
+report_checks -path_delay min -digits 1 >> $build_dir/timing_${name}_worst.rpt
+report_failing_paths -format tsv -max_count 200 -file $build_dir/timing_${name}_failing.tsv
 
 # Insertion delay and skew of the mode's clock, from the PLL pin to every
-# register and macro clock pin behind the core trunk. Skew is taken over
-# all of them, so it bounds the skew of any pair.
-if {[info exists ::env(PNR_PROPAGATED)]} {
-  set mode_clock [dict get {full clk_pll_a derated clk_pll_b shift scan_clk} $mode]
+# register and macro clock pin behind the core trunk, on late arrivals
+# without the OCV derates. Skew is taken over all of them, so it bounds
+# the skew of any pair.
+if {$propagated && $mode ne "shift"} {
+  unset_timing_derate
+  set mode_clock [dict get {full clk_pll_a derated clk_pll_b} $mode]
   set block [ord::get_db_block]
   set pending [list [$block findNet clock_core_trunk]]
   set sinks {}
@@ -51,16 +73,16 @@ if {[info exists ::env(PNR_PROPAGATED)]} {
     set earliest 1e9
     set count 0
     foreach sink $sinks {
-      lassign $sink name pin_name macro
+      lassign $sink inst_name pin_name macro
       if {($kind eq "macros") != $macro} {
         continue
       }
-      set pin [get_pins -quiet $name/$pin_name]
-      if {[llength $pin] != 1 || ![get_property $pin is_register_clock] && !$macro} {
+      set pin [get_pins -quiet $inst_name/$pin_name]
+      if {[llength $pin] != 1 || (!$macro && ![get_property $pin is_register_clock])} {
         continue
       }
       set latest   [expr {max($latest, [get_property $pin arrival_max_rise])}]
-      set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+      set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
       incr count
     }
     if {$count == 0} {
@@ -74,9 +96,7 @@ if {[info exists ::env(PNR_PROPAGATED)]} {
   }
   puts $report [format "%-24s %.1f" insertion_delay_ps $all_latest]
   puts $report [format "%-24s %.1f" skew_ps [expr {$all_latest - $all_earliest}]]
-  report_clock_skew -clocks $mode_clock > $build_dir/timing_${stage}_${mode}_skew.rpt
-  report_clock_latency -clocks $mode_clock >> $build_dir/timing_${stage}_${mode}_skew.rpt
+  report_clock_skew -clocks $mode_clock > $build_dir/timing_${name}_skew.rpt
+  report_clock_latency -clocks $mode_clock >> $build_dir/timing_${name}_skew.rpt
 }
 close $report
-report_checks -path_delay max -group_path_count 5 -format end > $build_dir/timing_${stage}_${mode}_ends.rpt
-report_checks -path_delay max -digits 1 > $build_dir/timing_${stage}_${mode}_worst.rpt
