@@ -22,15 +22,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pll_a", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "clk_pll_b", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_pll_a",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "clk_pll_b",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "clk_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "clk_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lre_tb",
@@ -46,16 +74,42 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=read_stream +seed=1",
+      "+test=random +seed=1",
+      "+test=random_derated +seed=2",
+      "+test=hazards +seed=3",
+      "+test=conflicts +seed=4",
+      "+test=walk_full +seed=5",
+      "+test=recovery +seed=6",
+      "+test=errors +seed=7",
+      "+test=registers +seed=8",
+      "+test=resets +seed=9",
+      "+test=rate_switch +seed=10"
+    ],
+    "timescale": "1ns/100fs"
   },
   "spec": "doc/specification.rst",
   "model": "model/lre_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/lre_full.sdc"]
+    "sdc": [
+      "constraints/lre_full.sdc"
+    ]
   },
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

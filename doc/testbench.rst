@@ -72,6 +72,13 @@ home write must carry the replayed image of a logged record of that line,
 in log order. Walker reads must use the slot of their record in the tag
 and may read only committed records that are not yet home.
 
+A power failure is a core reset at a random moment with the media kept.
+The media model can also put errors into the log: one or two flipped data
+or check bits in a logged beat or header, a changed marker, or a header
+that reverts to its old contents (a torn record). A header is torn only
+where no accepted checkpoint counts on it, since the engine may take any
+accepted write as persistent.
+
 2.3 Recovery model
 ------------------
 
@@ -91,7 +98,8 @@ Every valid output is checked to stay high with a stable payload until its
 transfer. While ``core_rst_n`` is low no foreground or media ready or
 valid output may be high, and while ``hresetn`` is low ``ahb_hreadyout``
 must be low. ``core_clk_out`` must show no high or low phase shorter than
-416.6 ps outside a clock mux reset. The AHB master checks the two-cycle
+416.6 ps, except a phase that a clock mux reset or a change of
+``test_mode`` touches. The AHB master checks the two-cycle
 ERROR response. A watchdog ends a run that stops making progress.
 
 3 Runs
@@ -107,16 +115,17 @@ Run                                    Coverage
                                        of 6000 cycles, at least 0.98
 ``+test=read_stream +seed=1``          beats per cycle at each data port in a read stream, at least 0.98;
                                        intake-to-command latency at most 7 cycles and read return at
-                                       most 2 cycles in every slice
+                                       most 2 cycles in every slice; a stopped read return port
 ``+test=random +seed=1``               random mixed traffic with backpressure on every port, reordered
                                        media returns, pace changed in traffic, host data with a
                                        correctable error
 ``+test=random_derated +seed=2``       the same at the derated core clock
-``+test=hazards +seed=3``              two lines on one index in consecutive cycles, reads between a
+``+test=hazards +seed=3``              three lines on one set in consecutive cycles, reads between a
                                        replay's log read and its home write, a host write in each cycle
                                        around a replay clear, walker returns in both orders
-``+test=conflicts +seed=4``            waiting writes with writes to the entry's line behind them, a full
-                                       conflict queue, order on one index, conflict-heavy traffic
+``+test=conflicts +seed=4``            a waiting write with writes to a line that holds an entry behind
+                                       it, a full conflict queue, order on one set, conflict-heavy
+                                       traffic
 ``+test=walk_full +seed=5``            full walk queue with pace 0, replay share of the media port, pace
                                        accumulator rates, log wrap of the smallest log and the checkpoint
 ``+test=recovery +seed=6``             recovery over torn, stale and single-bit-error records, host data
@@ -127,16 +136,26 @@ Run                                    Coverage
                                        write-to-zero, traffic after a poisoned record
 ``+test=registers +seed=8``            every register, read-only and unlisted offsets, ERROR on sizes
                                        other than 32 bits, pipelined transfers, access in core reset,
-                                       configuration locked while open, ``LOG_SIZE`` out of range
+                                       ``STATUS`` during a recovery walk, configuration locked while
+                                       open, ``LOG_SIZE`` out of range
 ``+test=resets +seed=9``               each reset alone in mid-traffic with a request and a register
                                        access in the first cycle after it, resets together, the minimum
                                        length at both rates, and each reset in each cycle of a
                                        register write
 ``+test=rate_switch +seed=10``         ``rate_sel`` switched at random phases both ways with the engine
                                        drained, reversals during a hand-over, requests and a register
-                                       read across each switch
+                                       read across each switch, the scan clock on the core in test mode
 =====================================  ==================================================================
 
 Every run starts from random clock phases, a random ``rate_sel`` and
 random scan inputs during the power-on resets, with a read and a write
-offered before the foreground opens.
+offered before the foreground opens. Lines that share their low eleven
+address bits share a slice and a set at either slice count, so the tests
+that need a conflict write three such lines.
+
+4 Debug options
+===============
+
+Two plusargs print more and change nothing else. ``+ahb_trace`` prints
+every AHB data phase, and ``+trace_line=HEX`` prints every media command
+to one home line and every log header that names it.
