@@ -71,8 +71,10 @@ A word is *correctable* when its syndrome falls in one of the first three
 rows. Its *corrected word* is given by the table for every syndrome, so the
 result is defined for uncorrectable words too.
 
-The poison code of a word is its computed check byte XOR ``8'hFF``. Its
-syndrome has weight 8, so every reader sees the word as uncorrectable.
+The poison code of a word is its computed check byte XOR ``8'h7F``. Its
+syndrome has weight 7 and is no column, so every reader sees the word as
+uncorrectable, and it stays so after one further data or check bit
+error, since that leaves an even-weight syndrome.
 
 2.2 Records
 -----------
@@ -120,10 +122,7 @@ nor ends a recovery walk.
 A double-bit error in a logged data word leaves the corrected word equal
 to the received one, so the record also fails its CRC and is handled as
 in section 5.2. A recovery walk cannot tell such an error from a torn
-record, so it ends the log there. A poisoned word that takes one further
-bit error in one of 16 data bit positions (those whose column's
-complement is also a column) decodes as corrected. No 8-bit poison
-syndrome avoids this with this column set. A record that is stale by
+record, so it ends the log there. A record that is stale by
 exactly 2^32 numbers would match again, which needs 2^32 / ``LOG_SIZE``
 recoveries.
 

@@ -10,6 +10,7 @@ import random
 import sys
 
 MASK32 = 0xFFFFFFFF
+POISON_SYNDROME = 0x7F
 LINE_MASK = (1 << 34) - 1
 WORD_MASK = (1 << 64) - 1
 
@@ -100,7 +101,7 @@ def decode_line(data, ecc):
 
 
 def poison_byte(word):
-    return check_byte(word) ^ 0xFF
+    return check_byte(word) ^ POISON_SYNDROME
 
 
 def home_ecc(data, statuses):
@@ -1081,7 +1082,7 @@ def scenario_poison():
     engine = Engine()
     open_engine(engine, pace=0)
     data = line_value(5)
-    ecc = encode_line(data) ^ 0xFF << 8
+    ecc = encode_line(data) ^ POISON_SYNDROME << 8
     engine.host_queue.append(HostRequest(True, 0x77, 0, data, ecc))
     engine.run_until(lambda: engine.header_next == engine.tail)
     engine.reg_write(REGISTERS["PACE"], 0xFFFF)

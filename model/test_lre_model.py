@@ -591,14 +591,13 @@ class ErrorTest(unittest.TestCase):
         self.assertEqual(home_data(engine, 0x922)[0], 0)
 
     def test_poison_with_one_more_bit_error(self):
-        # A further error turns the poison syndrome into a column at
-        # exactly 16 data bit positions.
+        # The odd-weight poison syndrome stays uncorrectable after any
+        # one further data or check bit error.
         word = 0x0123456789ABCDEF
         poison = poison_byte(word)
         escapes = [bit for bit in range(64)
                    if decode_word(word ^ 1 << bit, poison)[1] != UNCORRECTABLE]
-        self.assertEqual(escapes, [bit for bit in range(64) if COLUMNS[bit] ^ 0xFF in COLUMNS])
-        self.assertEqual(len(escapes), 16)
+        self.assertEqual(escapes, [])
         for bit in range(8):
             self.assertEqual(decode_word(word, poison ^ 1 << bit)[1], UNCORRECTABLE)
 

@@ -327,7 +327,7 @@ package lre_tb_pkg;
         status = decode_word(logged.data[64*k +: 64], logged.ecc[8*k +: 8], fixed);
         result.data[64*k +: 64] = fixed;
         if (checks_pass && status != 2) result.ecc[8*k +: 8] = check_byte(fixed);
-        else result.ecc[8*k +: 8] = check_byte(fixed) ^ 8'hFF;
+        else result.ecc[8*k +: 8] = check_byte(fixed) ^ 8'h7F;
       end
       return result;
     endfunction
@@ -336,7 +336,7 @@ package lre_tb_pkg;
       int count;
       count = 0;
       for (int k = 0; k < 4; k++) begin
-        if (beat.ecc[8*k +: 8] == (check_byte(beat.data[64*k +: 64]) ^ 8'hFF)) count++;
+        if (beat.ecc[8*k +: 8] == (check_byte(beat.data[64*k +: 64]) ^ 8'h7F)) count++;
       end
       return count;
     endfunction
