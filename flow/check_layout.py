@@ -175,6 +175,13 @@ def route_segments(words, scale):
     at = 0
     while at < len(words):
         word = words[at]
+        # A patch is a box relative to the point before it, on the same layer
+        if word == "RECT" and layer and points and at + 5 < len(words) and words[at + 1] == "(":
+            x, y = points[-1]
+            dx1, dy1, dx2, dy2 = (int(v) for v in words[at + 2:at + 6])
+            segments.append((layer, ((x + dx1) / scale, (y + dy1) / scale, (x + dx2) / scale, (y + dy2) / scale)))
+            at = words.index(")", at) + 1
+            continue
         if word in ("ROUTED", "NEW", "FIXED", "COVER") and at + 1 < len(words) and re.match(r"^M\d+$", words[at + 1]):
             close()
             layer = words[at + 1]

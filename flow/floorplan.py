@@ -26,9 +26,10 @@ KEEPOUT_H    = 1 / 4
 # added after it is an allowance on the scan netlist: taps, port buffers
 # and placement repair, the clock tree with its trunk and macro buffers,
 # hold buffers (the macro inputs need 50 ps of hold at every corner) and
-# repair after routing. The value is set so that the routed design
-# lands at the target, and is checked against each routed run.
-GROWTH_AFTER_SCAN = 0.10
+# repair after routing. The value is the growth that the last routed run
+# measured (cell area over the synthesized area with scan flops), so
+# that the routed design lands at the target.
+GROWTH_AFTER_SCAN = 0.058
 
 # ------------------------------------------------------------------
 # Placement grid and margins (um)
@@ -37,6 +38,23 @@ GROWTH_AFTER_SCAN = 0.10
 SITE_W         = 0.054
 ROW_H          = 0.270
 CORE_MARGIN    = 2.16
+
+# The macros' signal pins lie on M4 at 0.048 um steps from their origin,
+# and the router reaches a pin only along an M4 track (0.012 + 0.048 k).
+# A macro's lower edge therefore stands on a multiple of 2.16 um, which
+# is a whole number of both track steps and rows.
+MACRO_GRID_Y   = 2.16
+
+# The regfile's pins stand on every M4 track, 0.024 um from the ends of
+# its M4 supply rails. A via dropped from an M5 track that crosses a pin
+# overhangs the pin toward the rails and breaks their spacing, and the
+# router leaves hundreds of such markers. Each macro is therefore moved
+# sideways so that an M5 track runs just outside its pin edge: the via
+# there lands on the pin from outside, and the next track lies beyond
+# the pin's inner end.
+M5_PITCH       = 0.048
+M5_OFFSET      = 0.012
+PIN_TRACK_GAP  = 0.006
 
 # The two ways of a slice face each other across one channel that holds
 # the slice's tag compare and way select, so both read words arrive
@@ -77,6 +95,30 @@ def lef_sizes(path, wanted):
 
 def macro_size(lef_dir, master):
     return lef_sizes(os.path.join(lef_dir, f"{master}.lef"), [master])[master]
+
+
+def pins_on_west_edge(lef_dir, master):
+    """Every signal pin of the macro must start at its west edge (R0)."""
+    path = os.path.join(lef_dir, f"{master}.lef")
+    text = open(path).read()
+    starts = set()
+    for pin, body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        starts.update(float(x) for x in re.findall(r"RECT\s+(-?[\d.]+)\s", body))
+    if starts != {0.0}:
+        fail(f"{master}: signal pins do not all start at the west edge ({sorted(starts)[:4]})")
+
+
+def on_pin_track(x, width, orient, inward):
+    """Moves a macro by less than one M5 pitch, toward the die centre
+    (inward +1 or -1), until an M5 track runs PIN_TRACK_GAP outside its
+    pin edge."""
+    edge = x if orient == "R0" else x + width
+    track = edge - PIN_TRACK_GAP if orient == "R0" else edge + PIN_TRACK_GAP
+    nm = round((track - M5_OFFSET) * 1000) % round(M5_PITCH * 1000)
+    step = -nm if inward < 0 else (round(M5_PITCH * 1000) - nm) % round(M5_PITCH * 1000)
+    return round(x + step / 1000, 4)
 
 
 def read_area_report(report):
@@ -153,8 +195,8 @@ def main():
     # Line buffer and walk queue, pin edges toward the interior
     buffer_w, buffer_h = sizes["buffer"]
     walk_w, walk_h = sizes["walk"]
-    lower_y = at_y(KEEPOUT_H + 0.04)
-    upper_y = snap(lower_y + buffer_h + 0.02 * core_h, ROW_H)
+    lower_y = snap(core_y + (KEEPOUT_H + 0.04) * core_h, MACRO_GRID_Y)
+    upper_y = snap(lower_y + buffer_h + 0.02 * core_h, MACRO_GRID_Y)
     west_walk_x = snap(core_x + buffer_w + BUFFER_CHANNEL, SITE_W)
     east_buffer_x = snap_down(core_right - buffer_w, SITE_W)
     sites["buffer"] = [
@@ -183,8 +225,8 @@ def main():
         fail(f"slice rows leave a central strip of {strip:.1f} um, under {MIN_STRIP:.0%} of the width")
     row_b_top = core_y + 0.80 * core_h
     row_y = {
-        "B": snap_down(row_b_top - slice_h, ROW_H),
-        "A": snap_down(row_b_top - 2 * slice_h - 0.06 * core_h, ROW_H),
+        "B": snap_down(row_b_top - slice_h, MACRO_GRID_Y),
+        "A": snap_down(row_b_top - 2 * slice_h - 0.06 * core_h, MACRO_GRID_Y),
     }
     if row_y["A"] < keepout[3] + 2 * ROW_H:
         fail("slice row A reaches the keep-out")
@@ -232,6 +274,13 @@ def main():
         f"set mux_location {{{mux[0]:.3f} {mux[1]:.3f}}}",
         f"set slice_strip  {{{centre - strip / 2:.3f} {centre + strip / 2:.3f}}}",
     ]
+    # Pin edges just inside an M5 track
+    for role, (master, _) in MACROS.items():
+        pins_on_west_edge(args.lef_dir, master)
+        width = sizes[role][0]
+        sites[role] = [(on_pin_track(x, width, orient, 1 if x < centre else -1), y, orient)
+                       for x, y, orient in sites[role]]
+
     for role in ("slice", "walk", "buffer"):
         entries = " ".join(f"{{{x:.3f} {y:.3f} {o}}}" for x, y, o in sites[role])
         lines.append(f"set {role}_sites {{{entries}}}")

@@ -4,7 +4,8 @@
 
 # Included from the top Makefile after tools/tools.mk. A stage runs again
 # only when the hash of its inputs changes, so an edited script restarts
-# the flow from its own stage.
+# the flow from its own stage. The stage command line is hashed in place
+# of this file, so that a new target here restarts nothing.
 
 BUILD       ?= build
 PYTHON      ?= python3
@@ -61,7 +62,7 @@ gds:            $(PNR_DIR)/final.gds
 define inputs
 $(PNR_DIR)/$(1).inputs: $(2) FORCE
 	@mkdir -p $(PNR_DIR)
-	@sha256sum $(2) $(4) > $$@.new && echo '$(3)' >> $$@.new
+	@sha256sum $(2) $(4) > $$@.new && echo '$(PNR_RUN) $(3)' >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -71,7 +72,7 @@ define stage
 	  || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-SETUP = flow/setup.tcl flow/flow.mk
+SETUP = flow/setup.tcl
 
 $(eval $(call inputs,area,$(SETUP) flow/area.tcl flow/scan_settings.tcl,,$(PNR_NETLIST)))
 $(eval $(call inputs,floorplan,$(SETUP) flow/floorplan.py flow/floorplan.tcl \
@@ -147,10 +148,16 @@ final_timing: $(call mode_reports,final,$(PNR_CORNERS))
 
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb ;
 
+# The viewer leaves out cells smaller than a pixel, so the layout is drawn
+# at 0.25 um a pixel and then scaled down to the README's width
+PICTURE_WIDTH ?= 800
+IMAGE_CMD     ?= magick
+
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/pictures.tcl
 	PNR_DIR=$(PNR_DIR) PNR_PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_CMD) -no_init -exit flow/pictures.tcl > $(PNR_DIR)/pictures_$*.log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/pictures_$*.log; exit 1; }
+	$(IMAGE_CMD) $@ -resize $(PICTURE_WIDTH)x $@
 
 pictures: $(PNR_DIR)/power.png $(PNR_DIR)/place.png $(PNR_DIR)/cts.png $(PNR_DIR)/final.png
 
@@ -162,3 +169,58 @@ util: $(PNR_DIR)/place.def
 
 util_routed: $(PNR_DIR)/final.def
 	$(CHECK_LAYOUT) --def $< --routed
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Built from the final database and never committed. The timing models
+# are written in a session a mode and corner, from copies of the
+# constraints without set_driving_cell, since a model counts the port's
+# driving cell into every arc from that port.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_SDC_DIR  = $(HANDOFF_DIR)/model_sdc
+HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) $(PNR_RUN)
+SDC_NAMES       := $(notdir $(PNR_SDCS))
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/lre_top.gds $(HANDOFF_DIR)/lre_top.lef $(HANDOFF_DIR)/lre_top.v \
+                 $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/lre_top_$(corner).spef) \
+                 $(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS), \
+                   $(HANDOFF_DIR)/lre_top_$(mode)_$(corner).lib)) \
+                 $(addprefix $(HANDOFF_DIR)/sdc/,$(SDC_NAMES))
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/lre_top.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/sdc/%.sdc: $(PNR_SDC_DIR)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_SDC_DIR)/%.sdc: $(PNR_SDC_DIR)/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/lre_top.v $(HANDOFF_DIR)/lre_top.lef &: $(PNR_DIR)/final.odb flow/handoff_design.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_RUN) flow/handoff_design.tcl > $(HANDOFF_DIR)/design.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_DIR)/design.log; exit 1; }
+
+$(HANDOFF_DIR)/lre_top_%.spef: $(PNR_DIR)/final.odb flow/handoff_parasitics.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	PNR_CORNER=$* $(HANDOFF_RUN) flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/parasitics_$*.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_DIR)/parasitics_$*.log; exit 1; }
+
+# $(call timing_view,MODE,CORNER) writes one Liberty model
+define timing_view
+$(HANDOFF_DIR)/lre_top_$(1)_$(2).lib: $(HANDOFF_DIR)/lre_top_$(2).spef flow/handoff_timing.tcl \
+  $(addprefix $(HANDOFF_SDC_DIR)/,$(SDC_NAMES))
+	PNR_MODE=$(1) PNR_CORNER=$(2) $$(HANDOFF_RUN) flow/handoff_timing.tcl \
+	  > $(HANDOFF_DIR)/timing_$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_DIR)/timing_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
