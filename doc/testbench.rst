@@ -115,22 +115,32 @@ Run                                    Coverage
                                        of 6000 cycles, at least 0.98
 ``+test=read_stream +seed=1``          beats per cycle at each data port in a read stream, at least 0.98;
                                        intake-to-command latency at most 7 cycles and read return at
-                                       most 2 cycles in every slice; a stopped read return port
+                                       most 2 cycles in every slice; table reads of both ways of a set
+                                       in every slice with the walk stopped, which must find the log
+                                       copy; a stopped read return port
 ``+test=random +seed=1``               random mixed traffic with backpressure on every port, reordered
                                        media returns, pace changed in traffic, host data with a
                                        correctable error
 ``+test=random_derated +seed=2``       the same at the derated core clock
-``+test=hazards +seed=3``              three lines on one set in consecutive cycles, reads between a
-                                       replay's log read and its home write, a host write in each cycle
-                                       around a replay clear, walker returns in both orders
+``+test=hazards +seed=3``              three lines on one set in consecutive cycles, bursts on both
+                                       ways of one set with the walk running, back-to-back requests
+                                       over three sets of one slice, reads between a replay's
+                                       log read and its home write, a host write in each cycle around a
+                                       replay clear in way 0 and in way 1, walker returns in both
+                                       orders
 ``+test=conflicts +seed=4``            a waiting write with writes to a line that holds an entry behind
-                                       it, a full conflict queue, order on one set, conflict-heavy
-                                       traffic
+                                       it, a full conflict queue, order on one set, waiting requests
+                                       on eight sets of one slice at once, a read of a waiting write's
+                                       line behind walker lookups of its set, exactly one no-op for a
+                                       write that waits across a clear without effect (set 0 of slice
+                                       0 included), conflict-heavy traffic
 ``+test=walk_full +seed=5``            full walk queue with pace 0, replay share of the media port, pace
                                        accumulator rates, log wrap of the smallest log and the checkpoint
 ``+test=recovery +seed=6``             recovery over torn, stale and single-bit-error records, host data
-                                       with a correctable error, a missing checkpoint, and a second power
-                                       failure after a discarded record
+                                       with a correctable error, a missing checkpoint, a checkpoint line
+                                       with a correct CRC under the record marker (the walk starts at
+                                       ``LOG_HEAD``), an uncorrectable header word and the renumbering
+                                       after it, and a second power failure after a discarded record
 ``+test=errors +seed=7``               CRC, marker and ECC errors in normal operation, counters, error
                                        address and number, interrupts, write-one-to-clear and
                                        write-to-zero, traffic after a poisoned record

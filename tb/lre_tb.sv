@@ -747,6 +747,41 @@ module lre_tb;
     $display("FIGURE intake_to_command_cycles %0d", worst_command);
     $display("FIGURE read_return_cycles %0d", worst_return);
 
+    // Table reads with the walk stopped, both ways of a set in every slice. Each
+    // read comes well after the write has landed, so only the macro word can hit.
+    begin
+      line_t pair;
+      longint homes;
+      longint noops;
+      homes = count_home_writes;
+      noops = count_noops;
+      for (int slice = 0; slice < 16; slice++) begin
+        // A set that no earlier write has used
+        do begin
+          line = make_line(urange(5001, 6000), urange(0, 127), slice);
+          pair = '0;
+          foreach (writes[id]) if (writes[id].line[10:0] == line[10:0]) pair = line;
+        end while (pair == line);
+        pair = {23'(urange(6001, 7000)), line[10:0]};
+        u_host.write_line(line, INJ_NONE, 0);
+        u_host.write_line(pair, INJ_NONE, 0);
+        wait_host_idle(5000, "table writes");
+        cycles(12);
+        u_host.read_line(line, 0);
+        u_host.read_line(pair, 0);
+        wait_host_idle(5000, "table reads");
+        u_host.write_line(pair, INJ_NONE, 0);
+        u_host.write_line(line, INJ_NONE, 0);
+        wait_host_idle(5000, "table rewrites");
+        cycles(12);
+        u_host.read_line(pair, 0);
+        u_host.read_line(line, 0);
+        wait_host_idle(5000, "table rereads");
+      end
+      if (count_noops != noops) fail($sformatf("%0d no-op records for writes to sets with a free way", count_noops - noops));
+      if (count_home_writes != homes) fail("home writes with pace 0 and no waiting write");
+    end
+
     // Lines in the log and at home
     for (int i = 0; i < 64; i++) begin
       line = make_line(urange(2001, 3000), urange(0, 127), urange(0, 15));
@@ -877,6 +912,47 @@ module lre_tb;
     drain("back-to-back hazards");
     if (count_noops == 0) fail("no write met a conflict with three lines on one set");
 
+    // Bursts on both ways of one set with the walk running, so that host lookups
+    // and replay lookups and clears of the set meet one and two cycles apart
+    reg_write(REG_PACE, 32'hFFFF);
+    for (int round = 0; round < 24; round++) begin
+      line_t line_x;
+      line_a = make_line(urange(5001, 6000), urange(0, 127), urange(0, 15));
+      line_b = {23'(urange(6001, 7000)), line_a[10:0]};
+      line_c = {23'(urange(7001, 8000)), line_a[10:0]};
+      line_x = make_line(urange(8001, 9000), urange(0, 127), urange(0, 15));
+      u_host.write_line(line_a, INJ_NONE, 0);
+      u_host.write_line(line_b, INJ_NONE, 0);
+      for (int k = 0; k < 40; k++) begin
+        case (urange(0, 9))
+          0, 1: u_host.write_line(line_a, INJ_NONE, 0);
+          2, 3: u_host.write_line(line_b, INJ_NONE, 0);
+          4, 5: u_host.read_line(line_a, 0);
+          6, 7: u_host.read_line(line_b, 0);
+          8:    u_host.read_line(line_x, 0);
+          default: begin
+            if (chance(30)) u_host.write_line(line_c, INJ_NONE, 0);
+            else u_host.write_line(line_x, INJ_NONE, 0);
+          end
+        endcase
+      end
+      wait_host_idle(20000, "bursts on one set");
+    end
+    drain("bursts on one set");
+
+    // Back-to-back writes and reads over three sets of one slice, so that the
+    // tracker holds writes of different sets when a lookup of one of them follows
+    for (int round = 0; round < 32; round++) begin
+      line_t lines[3];
+      for (int s = 0; s < 3; s++) lines[s] = make_line(urange(9001, 10000), 8 * s + urange(0, 7), round % 16);
+      for (int k = 0; k < 16; k++) begin
+        if (chance(60)) u_host.write_line(lines[urange(0, 2)], INJ_NONE, 0);
+        else u_host.read_line(lines[urange(0, 2)], 0);
+      end
+      wait_host_idle(20000, "bursts over three sets");
+    end
+    drain("bursts over three sets");
+
     // Reads while the replay holds the line between its log read and its home write
     reg_write(REG_PACE, 32'hFFFF);
     for (int i = 0; i < 4; i++) begin
@@ -913,6 +989,8 @@ module lre_tb;
       u_media.hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
       u_media.hold_seen = 1'b0;
       u_media.hold_accept_cycle = 0;
+      // Every other case puts the line in way 1 behind a line of its set
+      if (k % 2 != 0) u_host.write_line({23'(urange(4001, 5000)), line_a[10:0]}, INJ_NONE, 0);
       u_host.write_line(line_a, INJ_NONE, 0);
       while (!u_media.hold_seen) @(posedge core_clk_out);
       @(negedge core_clk_out);
@@ -1037,6 +1115,121 @@ module lre_tb;
       end
     end
     drain("conflict queue");
+
+    // Waiting requests to eight sets of one slice at once. The sets are filled in
+    // forward or reverse order, with other records between them, so that the
+    // clears come far apart and the newest waiting write waits longest or least.
+    for (int round = 0; round < 8; round++) begin
+      line_t firsts[$];
+      line_t seconds[$];
+      line_t thirds[$];
+      int slice;
+      reg_write(REG_PACE, 32'h0);
+      slice = round + 8 * urange(0, 1);
+      for (int s = 0; s < 8; s++) begin
+        do begin
+          line_a = make_line(urange(60001, 61000), urange(0, 127), slice);
+          line_b = '0;
+          foreach (writes[id]) if (writes[id].line[10:0] == line_a[10:0]) line_b = line_a;
+          foreach (firsts[i]) if (firsts[i][10:0] == line_a[10:0]) line_b = line_a;
+        end while (line_b == line_a);
+        firsts.push_back(line_a);
+        seconds.push_back({23'(urange(61001, 62000)), line_a[10:0]});
+        thirds.push_back({23'(urange(62001, 63000)), line_a[10:0]});
+      end
+      for (int i = 0; i < 8; i++) begin
+        int s;
+        s = round % 2 == 0 ? i : 7 - i;
+        u_host.write_line(firsts[s], INJ_NONE, 0);
+        u_host.write_line(seconds[s], INJ_NONE, 0);
+        for (int k = 0; k < 6; k++) u_host.write_line(make_line(urange(63001, 64000), urange(0, 127), urange(0, 15)), INJ_NONE, 0);
+      end
+      wait_host_idle(5000, "sets filled");
+      cycles(20);
+      for (int s = 0; s < 8; s++) u_host.write_line(thirds[s], INJ_NONE, 0);
+      u_host.read_line(thirds[7], 0);
+      u_host.read_line(thirds[6], 0);
+      for (int k = 0; k < 24; k++) begin
+        int s;
+        s = urange(0, 7);
+        case (urange(0, 3))
+          0:       u_host.write_line(thirds[s], INJ_NONE, 0);
+          1:       u_host.read_line(firsts[s], 0);
+          default: u_host.read_line(thirds[s], 0);
+        endcase
+      end
+      wait_host_idle(40000, "waiting requests on several sets");
+      wait_status(ST_CONFLICT, 1'b0, 20000, "waiting requests on several sets");
+      cycles(20);
+      foreach (thirds[s]) begin
+        if (!writes[newest_write(thirds[s])].logged) fail($sformatf("waiting write to %h not logged", thirds[s]));
+      end
+    end
+    drain("several sets");
+
+    // A read of a waiting write's line one cycle behind a walker lookup of its set.
+    // Superseded records of the set keep the walker looking it up in every cycle.
+    for (int round = 0; round < 32; round++) begin
+      reg_write(REG_PACE, 32'h0);
+      do begin
+        line_a = make_line(urange(64001, 65000), urange(0, 127), round % 16);
+        line_b = '0;
+        foreach (writes[id]) if (writes[id].line[10:0] == line_a[10:0]) line_b = line_a;
+      end while (line_b == line_a);
+      line_b = {23'(urange(65001, 66000)), line_a[10:0]};
+      line_d = {23'(urange(66001, 67000)), line_a[10:0]};
+      for (int k = 0; k < 10; k++) u_host.write_line(line_a, INJ_NONE, 0);
+      u_host.write_line(line_b, INJ_NONE, 0);
+      wait_host_idle(2000, "superseded records");
+      cycles(20);
+      u_host.write_line(line_d, INJ_NONE, 0);
+      u_host.read_line(line_d, u_host.cycle + urange(4, 16));
+      u_host.read_line(line_d, u_host.cycle + 30);
+      wait_host_idle(20000, "read behind walker lookups");
+      wait_status(ST_CONFLICT, 1'b0, 20000, "read behind walker lookups");
+    end
+    drain("reads behind walker lookups");
+
+    // A waiting write is retried once per effective clear of its set. The clear of a
+    // record that a newer write superseded after its lookup has no effect, so the
+    // write must leave exactly one no-op. Reads ahead of the waiting write move it
+    // through the first conflict queue entries. Most rounds use set 0 of slice 0.
+    for (int round = 0; round < 8; round++) begin
+      int noops;
+      line_a = make_line(urange(70001, 71000), round < 6 ? 0 : urange(0, 127), round < 6 ? 0 : urange(0, 15));
+      line_b = {23'(urange(71001, 72000)), line_a[10:0]};
+      line_d = {23'(urange(72001, 73000)), line_a[10:0]};
+      reg_write(REG_PACE, 32'h0);
+      u_host.write_line(line_a, INJ_NONE, 0);
+      u_host.write_line(line_b, INJ_NONE, 0);
+      wait_host_idle(2000, "set filled");
+      u_media.hold_enable = 1'b1;
+      u_media.hold_line = line_a;
+      u_media.hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      u_media.hold_seen = 1'b0;
+      reg_write(REG_PACE, 32'hFFFF);
+      while (!u_media.hold_seen) @(posedge core_clk_out);
+      reg_write(REG_PACE, 32'h0);
+      u_host.write_line(line_a, INJ_NONE, 0);
+      for (int k = 0; k < round % 6; k++) u_host.read_line(make_line(urange(73001, 74000), urange(0, 127), urange(1, 7)), 0);
+      u_host.write_line(line_d, INJ_NONE, 0);
+      // The held home write stops the media port, so only the intake is waited for
+      while (u_host.queue.size() > 0 || u_host.presenting) @(posedge core_clk_out);
+      cycles(30);
+      u_media.hold_until = u_media.cycle + 10;
+      wait_host_idle(20000, "waiting write");
+      u_media.hold_enable = 1'b0;
+      wait_status(ST_CONFLICT, 1'b0, 20000, "waiting write retried");
+      cycles(20);
+      noops = 0;
+      foreach (records[seq]) begin
+        if (records[seq].kind == KIND_NOOP && records[seq].line == line_d && records[seq].session == session_id) noops++;
+      end
+      note($sformatf("write to %h waited across a clear without effect, %0d no-op records", line_d, noops));
+      if (noops != 1) fail($sformatf("write to %h met one conflict and left %0d no-op records", line_d, noops));
+      if (!writes[newest_write(line_d)].logged) fail($sformatf("waiting write to %h not logged", line_d));
+      drain("no-op count");
+    end
 
     // Conflict-heavy random traffic, with and without a pace
     media_random();
@@ -1197,6 +1390,55 @@ module lre_tb;
     core_rst_n = 1'b1;
     open_engine(log_base, $clog2(log_size), log_head_cfg, 16'h2000);
     if (!found) fail("no checkpoint on the media before it was corrupted");
+
+    // A checkpoint line with a correct CRC under the record marker is no checkpoint
+    traffic(600, 6, 85, 0);
+    #(off_edge_ns);
+    core_rst_n = 1'b0;
+    u_host.drop_in_flight();
+    found = media_checkpoint(head);
+    log_head_cfg = head;
+    mem[checkpoint_line()] = make_header(MARK_RECORD, '0, head + 32'h0001_0000, '0);
+    sb_power_fail(1'b1);
+    #(reset_ns);
+    core_rst_n = 1'b1;
+    open_engine(log_base, $clog2(log_size), log_head_cfg, 16'h2000);
+    if (!found) fail("no checkpoint on the media before its marker was changed");
+
+    // An uncorrectable header word ends the log, and the next recovery renumbers
+    drain("before an uncorrectable header");
+    reg_write(REG_PACE, 32'h0);
+    begin
+      line_t line_a;
+      seq_t seq;
+      line_a = make_line(urange(9000, 9999), urange(0, 127), urange(0, 15));
+      line_b = make_line(urange(9000, 9999), urange(0, 127), urange(0, 15));
+      u_host.write_line(line_a, INJ_NONE, 0);
+      u_host.write_line(line_b, INJ_NONE, 0);
+      wait_host_idle(5000, "records before an uncorrectable header");
+      cycles(50);
+      #(off_edge_ns);
+      core_rst_n = 1'b0;
+      u_host.drop_in_flight();
+      seq = writes[newest_write(line_a)].seq;
+      sb_flip(header_line(seq), 64 + urange(0, 31));
+      sb_flip(header_line(seq), 96 + urange(0, 31));
+      records[seq].torn = 1'b1;
+      sb_power_fail(1'b1);
+      #(reset_ns);
+      core_rst_n = 1'b1;
+      open_engine(log_base, $clog2(log_size), log_head_cfg, 16'h0);
+      reg_expect(REG_RECOVERY_END, seq, '1, "RECOVERY_END at an uncorrectable header");
+      reg_expect(REG_TAIL, seq + seq_t'(log_size), '1, "TAIL after an uncorrectable header");
+      if (newest_write(line_b) >= 0) fail("the record after the uncorrectable header survived the recovery");
+      u_host.write_line(line_a, INJ_NONE, 0);
+      wait_host_idle(5000, "rewrite after an uncorrectable header");
+      cycles(50);
+      restart(0, 0);
+      u_host.read_line(line_a, 0);
+      u_host.read_line(line_b, 0);
+      wait_host_idle(5000, "reads after the renumbered recovery");
+    end
 
     // A second power failure after a discarded record
     drain("before the second failure");
