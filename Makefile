@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 
-.PHONY: all ci test bench clock-mux-bench model-test early signoff
+.PHONY: all ci test bench clock-mux-bench model-test early signoff check-route check-route-case
 
 all: test
 
@@ -19,9 +19,10 @@ all: test
 # Tests that need only the sources
 # ==================================================================
 
-# Sign-off's own bench run: lock, design description and every run
+# Sign-off's own bench run: lock, design description, every run,
+# coverage and mutants
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff_bench
 
 # Clock mux on its own, at 0.1 ps resolution
 CLOCK_MUX_FILES := $(wildcard tb/cells/*.sv) rtl/lre_sync.sv rtl/lre_reset_sync.sv rtl/lre_clk_gate.sv rtl/lre_clk_or.sv \
@@ -54,7 +55,17 @@ test: model-test clock-mux-bench bench
 early: $(PNR_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff_early
 
-ci: test synth eqcheck place cts_trial util early
+# Router markers and slack that signoff/pending does not list
+check-route: $(PNR_DIR)/final.odb
+	python3 scripts/check_route.py --drc $(PNR_DIR)/detailed_route_drc.rpt \
+	  --scenes $(PNR_DIR)/final_scenes.rpt --pending signoff/pending
+
+# The check must fail on a report with a negative slack
+check-route-case:
+	! python3 scripts/check_route.py --drc /dev/null \
+	  --scenes tests/cases/route_negative_slack.rpt --pending /dev/null
+
+ci: test synth eqcheck final util util_routed check-route check-route-case early
 
 # ==================================================================
 # Whole sign-off
