@@ -661,6 +661,16 @@ The clock pins, ``clk_rst_n``, ``core_rst_n``, ``rate_sel`` and
 the south edge east of the keep-out, and the AHB and scan pins on the
 east edge. Signals use M1 to M7.
 
+The floorplan and the placement of the eight-slice design are shown
+below, the floorplan with its macros, blockages and rows, the placement
+with its cells.
+
+.. image:: floorplan.png
+   :width: 480
+
+.. image:: placement.png
+   :width: 480
+
 11.3 Power grid
 ---------------
 
