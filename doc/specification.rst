@@ -31,7 +31,7 @@ Clocking              ``lre_clk_mux``       glitch-free PLL mux, scan clock muxe
 Resets                ``lre_reset_sync``    reset synchronizers with output forcing
 Intake                ``lre_intake``        request and read-return ports, sequence allocation,
                                             CRC of the record, conflict queue, lookup issue
-Hash slice (x8)      ``lre_slice``         128-entry latest-version table, tracker, tag compare
+Hash slice (x8)       ``lre_slice``         128-entry latest-version table, tracker, tag compare
 Log walker            ``lre_walker``        walk queue, pace strobe, replay lookups, log reads,
                                             recovery walk, checkpoint of the head
 Replay datapath       ``lre_replay``        SEC-DED correction at return, line buffer, CRC-32C check,
