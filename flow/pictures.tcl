@@ -15,8 +15,9 @@ foreach master {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256} {
 }
 read_def $build_dir/$stage.def
 
-# Layout: cells, macros and pins, without wiring
-save_image -resolution 0.25 -display_option {Layers/* false} $build_dir/$stage.png
+# Layout: cells, macros and pins, without wiring or fillers
+save_image -resolution 0.25 -display_option {Layers/* false} \
+  -display_option {{Instances/Physical/Fill cell} false} $build_dir/$stage.png
 
 # Wiring and the grid above M4
 set layout_options {}
