@@ -11,19 +11,24 @@ record of its own in this folder. Slack is at SS in the ``full`` mode,
 and hold is the worst over the modes at FF. Cells are standard cells
 without the macros.
 
-===  ============  =====================  ==============  ========  =========  ========  ===  =============  ===========
-Run  RTL           Stage reached          WNS full (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Cells          Utilization
-===  ============  =====================  ==============  ========  =========  ========  ===  =============  ===========
-r01  64619d4       synthesis, 16 slices   -118.5 (ideal)  -44,677   n/a        n/a       n/a  107,020        n/a
-r02  a025db4       synthesis, 8 slices    -67.1 (ideal)   -3,622    n/a        n/a       n/a  84,424         n/a
-r03  working tree  placement              +30.9           0         n/a        n/a       n/a  about 102,000  n/a
-r03  working tree  clock tree and repair  +8.4            0         +6.6       n/a       n/a  n/a            n/a
-r03  working tree  global route           +10.7           0         +7.7       0         n/a  n/a            n/a
-r03  working tree  detailed route         n/a             n/a       n/a        0         31   105,013        62.16%
-===  ============  =====================  ==============  ========  =========  ========  ===  =============  ===========
+===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
+Run  RTL           Stage reached            WNS full (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Cells          Utilization
+===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
+r01  64619d4       synthesis, 16 slices     -118.5 (ideal)  -44,677   n/a        n/a       n/a  107,020        n/a
+r02  a025db4       synthesis, 8 slices      -67.1 (ideal)   -3,622    n/a        n/a       n/a  84,424         n/a
+r03  working tree  placement                +30.9           0         n/a        n/a       n/a  about 102,000  n/a
+r03  working tree  clock tree and repair    +8.4            0         +6.6       n/a       n/a  n/a            n/a
+r03  working tree  global route             +10.7           0         +7.7       0         n/a  n/a            n/a
+r03  working tree  detailed route           n/a             n/a       n/a        0         31   105,013        62.16%
+r04  a025db4       clock tree and repair    +8.5            0         +5.2       n/a       n/a  n/a            n/a
+r04  a025db4       global route             +26.2           0         -4.4       0         n/a  n/a            n/a
+r04  a025db4       routed, fill, extracted  +31.0           0         -4.1       0         0    96,666         62.30%
+===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
 
 The layout of r03 was made from a copy of a netlist synthesized from the
 working RTL between commits 1fa736e and 2341c6d, with the two-way slices
 in, so it stands for no commit exactly. Its timing at detailed route and after extraction
-was not reported before the run was stopped, and the later RTL of r02 was
-not yet placed when this table was written.
+was not reported before the run was stopped. Run r04 took the netlist of
+r02 through the committed flow to the filled and extracted layout. From
+r04 on, cells are counted without taps, fill and decap, as sign-off
+counts placed cells.
