@@ -22,6 +22,13 @@ at ``-O2 -mcx16`` and run on four threads. ``make model`` runs them
 outside CI, and fails on any error, on a run over five minutes and on a
 missing tool.
 
+The engine is built with two ways a set. The models hold one way, which
+is the smallest table in which writes collide: with two ways the third
+line of a set meets the conflict that the second line meets here, and the
+tracker, bypass, clear and conflict-queue rules act on each way alike.
+A test that is written from these models' traces needs a third line on
+the set to reach the same conflict.
+
 Idle fields are undefined in both models, so that states differ only in
 what is live. A message or result that arrives in a state that does not
 expect it is an error.
