@@ -234,7 +234,7 @@ set left_nets {}
 dict for {name chain} $macro_chains {
   set index [dict size $taps]
   set pickup [odb::dbInst_create $block $pickup_master clock_macro_pickup_$index]
-  set buffer [odb::dbInst_create $block $tap_master clock_macro_$index]
+  set buffer [odb::dbInst_create $block $tap_master clock_macro_buffer_$index]
   set link [odb::dbNet_create $block clock_macro_link_$index]
   set net [odb::dbNet_create $block clock_macro_$index]
   foreach clock_net [list $link $net] {

@@ -161,7 +161,7 @@ foreach iterm $macro_clock_pins {
       }
     }
     set index [dict size $macro_nets]
-    set buffer [odb::dbInst_create $block $macro_buffer_master clock_macro_$index]
+    set buffer [odb::dbInst_create $block $macro_buffer_master clock_macro_buffer_$index]
     set net [odb::dbNet_create $block clock_macro_$index]
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
