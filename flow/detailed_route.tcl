@@ -4,47 +4,18 @@
 
 set stage_corners {slow fast}
 source flow/setup.tcl
+source flow/pin_strips.tcl
 load_stage antenna
 
 set ::clock_tree_built 1
 read_modes
 
 # ------------------------------------------------------------------
-# Register file pin edges
-# ------------------------------------------------------------------
-
-# The register file's M4 supply rails end 0.024 um short of its pin edge,
-# and a third of its pins lie on a rail's line. An M5 track over the last
-# 0.1 um of the macro lets the router drop a via onto such a pin there,
-# which shorts to the rail's end. M5 is blocked over that strip while the
-# router runs, so that these pins are reached from outside the macro, and
-# the blockages are taken out again before the design is saved.
-set block       [ord::get_db_block]
-set dbu         [[$block getTech] getDbUnitsPerMicron]
-set m5          [[$block getTech] findLayer M5]
-set strip_width [expr {round(0.1 * $dbu)}]
-set pin_strips  {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
-    set strip_x1 [expr {[$box xMax] - $strip_width}]
-  } else {
-    set strip_x1 [$box xMin]
-  }
-  set strip_x2 [expr {$strip_x1 + $strip_width}]
-  lappend pin_strips [odb::dbObstruction_create $block $m5 $strip_x1 [$box yMin] $strip_x2 [$box yMax]]
-}
-if {[llength $pin_strips] == 0} {
-  error "no register file macros found"
-}
-
-# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
+# M5 stays off the register file pin edges while the router runs
+set pin_strips [block_pin_strips]
 set drc_file $build_dir/detailed_route_drc.rpt
 detailed_route \
   -output_drc $drc_file \
@@ -53,19 +24,9 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-foreach strip $pin_strips {
-  odb::dbObstruction_destroy $strip
-}
+free_pin_strips $pin_strips
 
-# Counted again without the strips
-detailed_route -check_only -output_drc $drc_file \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7
-set violations [detailed_route_num_drvs]
-puts "detailed route violations: $violations"
-set faults [check_wiring]
-puts "wiring faults: $faults"
-
+lassign [count_routing_faults $drc_file] violations faults
 save_stage detailed_route
 
 if {$violations > 0 || $faults > 0} {

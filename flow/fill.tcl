@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/setup.tcl
-load_stage detailed_route
+load_stage eco
 
 # Plain fillers only: decaps added after routing can break spacing to
 # the wires around them. Each threshold flavour needs its own fillers,

@@ -35,7 +35,7 @@ FLOORPLAN_CELL_AREA ?=
 PNR_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SDC_DIR=$(PNR_SDC_DIR) \
           PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) -exit
 
-.PHONY: floorplan place clock_tree cts cts_trial global_route antenna detailed_route route fill final gds
+.PHONY: floorplan place clock_tree cts cts_trial global_route antenna detailed_route route eco fill final gds
 .PHONY: pictures util util_routed pnr_timing cts_timing route_timing final_timing FORCE
 
 floorplan:      $(PNR_DIR)/power.odb
@@ -47,6 +47,7 @@ global_route:   $(PNR_DIR)/global_route.odb
 antenna:        $(PNR_DIR)/antenna.odb
 detailed_route: $(PNR_DIR)/detailed_route.odb
 route:          detailed_route
+eco:            $(PNR_DIR)/eco.odb
 fill:           $(PNR_DIR)/fill.odb
 final:          $(PNR_DIR)/final.odb final_timing
 gds:            $(PNR_DIR)/final.gds
@@ -89,8 +90,10 @@ $(eval $(call inputs,clock_tree,$(SETUP) flow/clock_tree.tcl $(PNR_SDCS) $(PNR_D
 $(eval $(call inputs,cts,$(SETUP) flow/cts.tcl $(PNR_SDCS) $(PNR_DIR)/clock_tree.odb))
 $(eval $(call inputs,global_route,$(SETUP) flow/global_route.tcl $(PNR_SDCS) $(PNR_DIR)/cts.odb))
 $(eval $(call inputs,antenna,$(SETUP) flow/antenna.tcl $(PNR_DIR)/global_route.odb))
-$(eval $(call inputs,detailed_route,$(SETUP) flow/detailed_route.tcl $(PNR_SDCS) $(PNR_DIR)/antenna.odb))
-$(eval $(call inputs,fill,$(SETUP) flow/fill.tcl $(PNR_DIR)/detailed_route.odb))
+$(eval $(call inputs,detailed_route,$(SETUP) flow/detailed_route.tcl flow/pin_strips.tcl $(PNR_SDCS) \
+  $(PNR_DIR)/antenna.odb))
+$(eval $(call inputs,eco,$(SETUP) flow/eco.tcl flow/pin_strips.tcl $(PNR_SDCS) $(PNR_DIR)/detailed_route.odb))
+$(eval $(call inputs,fill,$(SETUP) flow/fill.tcl $(PNR_DIR)/eco.odb))
 $(eval $(call inputs,final,$(SETUP) flow/final.tcl $(PNR_SDCS) $(PNR_DIR)/fill.odb))
 
 # ------------------------------------------------------------------
@@ -107,7 +110,7 @@ $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs
 	$(call stage,floorplan)
 
 STAGES := taps power scan_swap global_place scan_stitch place clock_tree cts global_route antenna \
-          detailed_route fill final
+          detailed_route eco fill final
 
 $(foreach name,$(STAGES),$(eval $(PNR_DIR)/$(name).odb: $(PNR_DIR)/$(name).inputs ; $$(call stage,$(name))))
 
