@@ -32,7 +32,9 @@ report_scenes $build_dir/global_route_scenes_before.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# Hold read 9 ps better here than on extracted wires at FF, so the
+# margin covers that gap
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
 
