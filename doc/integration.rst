@@ -104,20 +104,44 @@ which are estimates.
 6 Hand-off views
 ================
 
-``make handoff`` builds the views below from the routed database. None of
-them is kept in the repository.
+``make handoff`` writes the views below into ``build/handoff`` from the
+final database of the layout. None of them is kept in the repository.
+The table gives each file, what it holds and how it is made.
 
-==================================  ===========================================================
-View                                Contents
-==================================  ===========================================================
-GDS                                 the block's layout with the kit cells
-LEF abstract                        outline, pins and obstructions
-Liberty, per mode and corner        timing model written in a session with that one corner
-                                    loaded, from an SDC without ``set_driving_cell``
-Netlist                             the routed netlist with scan
-SPEF, per corner                    extracted parasitics
-SDC, per mode                       the committed constraints, a reason above each exception
-==================================  ===========================================================
+===========================  ====================================  ======================================
+File                         Contents                              Made by
+===========================  ====================================  ======================================
+``lre_top.gds``              layout with the kit cells, the SRAM   the flow's stream of the final DEF
+                             macros as empty cells
+``lre_top.lef``              outline, signal pins on M4 to M7,     abstract writer on the final database
+                             ``VDD`` and ``VSS`` pins on the M9
+                             straps, obstructions over every
+                             layer in use
+``lre_top.v``                routed netlist with scan, without     netlist writer on the final database
+                             fillers, decaps and taps
+``lre_top_CORNER.spef``      extracted parasitics of the routed    one extraction with the kit's rules,
+                             nets                                  written for ``slow`` and ``fast``
+``lre_top_MODE_CORNER.lib``  timing model of one mode at one       model writer in a session with only
+                             corner                                that corner loaded, from the mode's
+                                                                   SDC without ``set_driving_cell``
+``sdc/lre_MODE.sdc``         constraints of one mode               the committed constraints expanded
+                                                                   on the final database
+===========================  ====================================  ======================================
+
+The two SPEF files are equal, because the kit has one set of extraction
+rules. Each Liberty model carries the nominal conditions of its corner:
+0.63 V and 100 C at ``slow`` (SS), 0.77 V and 0 C at ``fast`` (FF). The
+models are written with the block's derates in place. Early delays stand
+in the timing groups that carry an ``sdf_cond``.
+
+Each hand-off SDC stands alone and sources no helper. Its variables,
+branches and helper calls are resolved on the final database, and the
+comments of the mode's constraints are kept, with the reason above each
+exception. A port budget counts from the register clock pin that lies
+nearest the mean clock arrival at both corners, which the file names
+with ``-reference_pin``. Read on the final database, the hand-off SDC
+gives the same slack as the committed constraints in every mode and
+corner.
 
 7 Known limits
 ==============

@@ -177,20 +177,21 @@ util_routed: $(PNR_DIR)/final.def
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Built from the final database and never committed. The timing models
-# are written in a session a mode and corner, from copies of the
-# constraints without set_driving_cell, since a model counts the port's
-# driving cell into every arc from that port.
+# Built from the final database and never committed. Each mode's
+# constraints are written out on the routed layout with every helper
+# call and variable resolved, so that they stand alone. The timing
+# models are written in a session a mode and corner, from copies of
+# those constraints without set_driving_cell, since a model counts the
+# port's driving cell into every arc from that port.
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_SDC_DIR  = $(HANDOFF_DIR)/model_sdc
 HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) $(PNR_RUN)
-SDC_NAMES       := $(notdir $(PNR_SDCS))
 
-HANDOFF_VIEWS := $(HANDOFF_DIR)/lre_top.gds $(HANDOFF_DIR)/lre_top.lef $(HANDOFF_DIR)/lre_top.v \
-                 $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/lre_top_$(corner).spef) \
+HANDOFF_SPEFS := $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/lre_top_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/lre_top.gds $(HANDOFF_DIR)/lre_top.lef $(HANDOFF_DIR)/lre_top.v $(HANDOFF_SPEFS) \
                  $(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS), \
                    $(HANDOFF_DIR)/lre_top_$(mode)_$(corner).lib)) \
-                 $(addprefix $(HANDOFF_DIR)/sdc/,$(SDC_NAMES))
+                 $(foreach mode,$(PNR_MODES),$(HANDOFF_DIR)/sdc/lre_$(mode).sdc)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -199,31 +200,32 @@ $(HANDOFF_DIR)/lre_top.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/sdc/%.sdc: $(PNR_SDC_DIR)/%.sdc
+$(HANDOFF_DIR)/sdc/lre_%.sdc: $(PNR_DIR)/final.odb flow/handoff_constraints.tcl $(PNR_SDCS)
 	@mkdir -p $(@D)
-	cp $< $@
+	PNR_MODE=$* $(HANDOFF_RUN) flow/handoff_constraints.tcl > $(HANDOFF_DIR)/constraints_$*.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(HANDOFF_DIR)/constraints_$*.log; exit 1; }
 
-$(HANDOFF_SDC_DIR)/%.sdc: $(PNR_SDC_DIR)/%.sdc
+$(HANDOFF_SDC_DIR)/lre_%.sdc: $(HANDOFF_DIR)/sdc/lre_%.sdc
 	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF_DIR)/lre_top.v $(HANDOFF_DIR)/lre_top.lef &: $(PNR_DIR)/final.odb flow/handoff_design.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_RUN) flow/handoff_design.tcl > $(HANDOFF_DIR)/design.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_DIR)/design.log; exit 1; }
 
-$(HANDOFF_DIR)/lre_top_%.spef: $(PNR_DIR)/final.odb flow/handoff_parasitics.tcl
+$(HANDOFF_SPEFS) &: $(PNR_DIR)/final.odb flow/handoff_parasitics.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	PNR_CORNER=$* $(HANDOFF_RUN) flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/parasitics_$*.log 2>&1 \
-	  || { tail -n 30 $(HANDOFF_DIR)/parasitics_$*.log; exit 1; }
+	PNR_CORNERS='$(PNR_CORNERS)' $(HANDOFF_RUN) flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/parasitics.log 2>&1 \
+	  || { rm -f $(HANDOFF_SPEFS); tail -n 30 $(HANDOFF_DIR)/parasitics.log; exit 1; }
 
 # $(call timing_view,MODE,CORNER) writes one Liberty model
 define timing_view
 $(HANDOFF_DIR)/lre_top_$(1)_$(2).lib: $(HANDOFF_DIR)/lre_top_$(2).spef flow/handoff_timing.tcl \
-  $(addprefix $(HANDOFF_SDC_DIR)/,$(SDC_NAMES))
+  $(HANDOFF_SDC_DIR)/lre_$(1).sdc
 	PNR_MODE=$(1) PNR_CORNER=$(2) $$(HANDOFF_RUN) flow/handoff_timing.tcl \
 	  > $(HANDOFF_DIR)/timing_$(1)_$(2).log 2>&1 \
-	  || { tail -n 30 $(HANDOFF_DIR)/timing_$(1)_$(2).log; exit 1; }
+	  || { rm -f $$@; tail -n 30 $(HANDOFF_DIR)/timing_$(1)_$(2).log; exit 1; }
 endef
 
 $(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))

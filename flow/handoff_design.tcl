@@ -7,7 +7,16 @@ load_stage final
 
 set view_dir $::env(HANDOFF_DIR)
 
-# Fillers carry no logic and stay out of the netlist
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $view_dir/lre_top.v
+# Fillers, decaps and taps of every flavor carry no logic and stay out
+# of the netlist
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $view_dir/lre_top.v
 
 write_abstract_lef -bloat_occupied_layers $view_dir/lre_top.lef
