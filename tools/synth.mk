@@ -41,9 +41,9 @@ EQ_NETLIST  ?= $(SYNTH_DIR)/lre_top.v
 comma       := ,
 empty       :=
 space       := $(empty) $(empty)
-EQ_DIR      := $(BUILD)/eqcheck
+EQ_DIR      ?= $(BUILD)/eqcheck
 EQ_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQ_LIBS     := $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+EQ_LIBS     := $(foreach vt,RVT LVT SLVT,$(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 \
                  SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120, \
                  $(EQ_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
