@@ -27,79 +27,79 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before repair" $worst
 # Sign-off read hold within a picosecond or two of this extraction, so
 # a small margin is kept in hand
 set hold_margin 3
-set block [ord::get_db_block]
-
-if {$worst_hold >= $hold_margin} {
-  puts "eco: nothing to repair"
-  save_stage eco
-  return
-}
 
 # ------------------------------------------------------------------
 # Hold repair with the routed cells held in place
 # ------------------------------------------------------------------
 
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-# Setup is left to the stages before routing: a buffer that setup
-# repair takes out would change nets that this script cannot find
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-detailed_placement
-
-# New and resized cells lose the wires on every net they touch, so that
-# the router connects them afresh
-set touched_nets [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name]} {
-    lassign [dict get $placed_before $name] master status
-    $inst setPlacementStatus $status
-    if {$master eq [[$inst getMaster] getName]} {
-      continue
+proc repair_routed_hold {hold_margin} {
+  set block [ord::get_db_block]
+  set placed_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
+
+  # Setup is left to the stages before routing: a buffer that setup
+  # repair takes out would change nets that this script cannot find
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  detailed_placement
+
+  # New and resized cells lose the wires on every net they touch, so that
+  # the router connects them afresh
+  set touched_nets [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name]} {
+      lassign [dict get $placed_before $name] master status
+      $inst setPlacementStatus $status
+      if {$master eq [[$inst getMaster] getName]} {
+        continue
+      }
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched_nets [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $changed cells added or resized, [dict size $touched_nets] nets rerouted"
+  global_route -end_incremental
+
+  # Routing of the touched nets
+  set pin_strips [block_pin_strips]
+  set drc_file $::build_dir/eco_drc.rpt
+  detailed_route \
+    -output_drc $drc_file \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -droute_end_iter 64 \
+    -verbose 1
+  free_pin_strips $pin_strips
+
+  lassign [count_routing_faults $drc_file] violations faults
+  save_stage eco
+
+  if {$violations > 0 || $faults > 0} {
+    error "the ECO's routing left $violations violations and $faults wiring faults, see $drc_file"
   }
 }
-puts "eco: $changed cells added or resized, [dict size $touched_nets] nets rerouted"
-global_route -end_incremental
 
-# ------------------------------------------------------------------
-# Routing of the touched nets
-# ------------------------------------------------------------------
-
-set pin_strips [block_pin_strips]
-set drc_file $build_dir/eco_drc.rpt
-detailed_route \
-  -output_drc $drc_file \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -droute_end_iter 64 \
-  -verbose 1
-free_pin_strips $pin_strips
-
-lassign [count_routing_faults $drc_file] violations faults
-save_stage eco
-
-if {$violations > 0 || $faults > 0} {
-  error "the ECO's routing left $violations violations and $faults wiring faults, see $drc_file"
+if {$worst_hold >= $hold_margin} {
+  puts "eco: nothing to repair"
+  save_stage eco
+} else {
+  repair_routed_hold $hold_margin
 }
