@@ -5,10 +5,14 @@
 include = "signoff/lre.limits.toml"
 design  = "design.json"
 
+# The layout's folder; another run's is judged with -D layout=FOLDER
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/lre_top.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------
 # Modes, main mode first
