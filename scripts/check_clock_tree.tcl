@@ -2,13 +2,11 @@
 # check_clock_tree.tcl: core clock insertion delay and skew
 # ------------------------------------------------------------------
 
-# Run as: CLOCK_DEF=F CLOCK_MODE=full CLOCK_SDC=F [CLOCK_SPEF=F]
+# Run as: CLOCK_DEF=F CLOCK_MODE=full|derated CLOCK_SDC=F
+#   [CLOCK_SPEF=F | CLOCK_PARASITICS=extract|placement]
 #   openroad -exit scripts/check_clock_tree.tcl
-# Exits 1 on a miss and 2 when the check cannot run.
-#
-# Seen to fail on tests/cases/clock_tree_long_branch.def, whose late
-# branch of 23 buffers gives about 860 ps of insertion and 710 ps of skew:
-#   make -f scripts/checks.mk check-clock-tree-case
+# Exits 1 on a miss and 2 when the check cannot run. Seen to fail on
+# the inputs in tests/cases/ named by the check-clock-tree-case target.
 
 set insertion_limit 380.0
 set skew_limit      60.0
@@ -33,21 +31,38 @@ set mode      [setting CLOCK_MODE]
 set sdc_file  [setting CLOCK_SDC]
 set spef_file [setting CLOCK_SPEF none]
 set root_pin  [setting CLOCK_ROOT u_clk_mux.u_core_test_mux.u_mux/Y]
+set platform  [setting FLOW_HOME]/platforms/asap7
+set rules     [setting CLOCK_RULES $platform/rcx_patterns.rules]
+set threads   [setting CLOCK_THREADS 4]
 set sources   {full clk_pll_a derated clk_pll_b}
 if {![dict exists $sources $mode]} {
   give_up "unknown functional mode $mode"
 }
-set source    [dict get $sources $mode]
-set platform  [setting FLOW_HOME]/platforms/asap7
+set source [dict get $sources $mode]
 
-foreach file [list $def_file $sdc_file] {
+# Extracted wires unless a SPEF is given. The placement estimate is
+# only for unrouted test inputs and is named in the table.
+set parasitics [setting CLOCK_PARASITICS [expr {$spef_file ne "none" ? "spef" : "extract"}]]
+if {$parasitics ni {spef extract placement}} {
+  give_up "unknown parasitics $parasitics"
+}
+if {$parasitics eq "spef" && $spef_file eq "none"} {
+  give_up "CLOCK_PARASITICS is spef but CLOCK_SPEF is not set"
+}
+set inputs [list $def_file $sdc_file]
+if {$parasitics eq "spef"} {
+  lappend inputs $spef_file
+}
+if {$parasitics eq "extract"} {
+  lappend inputs $rules
+}
+foreach file $inputs {
   if {![file readable $file]} {
     give_up "cannot read $file"
   }
 }
-if {$spef_file ne "none" && ![file readable $spef_file]} {
-  give_up "cannot read $spef_file"
-}
+
+set_thread_count $threads
 
 if {[catch {
 
@@ -56,7 +71,8 @@ if {[catch {
   # ------------------------------------------------------------------
 
   # Cell libraries go first, because the first one read sets the time
-  # unit (ps) that the constraints are written in
+  # unit (ps) that the constraints are written in. The macros have a
+  # typical view only.
   set macros {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256}
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavor {R L SL} {
@@ -74,101 +90,224 @@ if {[catch {
   }
 
   # ------------------------------------------------------------------
-  # Layout, constraints and parasitics
+  # Layout and constraints
   # ------------------------------------------------------------------
 
   read_def $def_file
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-
-  if {$spef_file ne "none"} {
-    read_spef $spef_file
-    set parasitics "SPEF"
-  } else {
-    # Clock nets are routed on M5 and above, so their estimate takes M5
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
-  }
+  set block [ord::get_db_block]
 
   # ------------------------------------------------------------------
-  # Sinks of the core tree
+  # Sinks behind the mux
   # ------------------------------------------------------------------
 
-  # Clock gates end a fanout search at their clock pin, so the search
-  # starts again from each gate's output
-  set roots [get_pins $root_pin]
-  if {[llength $roots] != 1} {
+  # Walk the netlist from the mux output through repeaters and clock
+  # gates. Every other input pin reached is a sink.
+  lassign [split $root_pin /] root_inst_name root_term_name
+  set root_inst [$block findInst $root_inst_name]
+  if {$root_inst eq "NULL" || [$root_inst findITerm $root_term_name] eq "NULL"} {
     error "no root pin $root_pin"
   }
+  set root_net [[$root_inst findITerm $root_term_name] getNet]
+  if {$root_net eq "NULL"} {
+    error "root pin $root_pin drives no net"
+  }
+  set tree_drivers [list $root_pin]
+  set tree_nets {}
+  set sink_pins {}
+  set port_sinks {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree_nets $net
+    foreach bterm [$net getBTerms] {
+      lappend port_sinks [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output ""
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output eq ""} {
+        lappend sink_pins [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[$output getNet] ne "NULL"} {
+        lappend tree_drivers [$inst getName]/[[$output getMTerm] getName]
+        lappend pending [$output getNet]
+      }
+    }
+  }
+
+  # Each sink is a register clock pin, a macro clock pin or something
+  # else. The database keeps the layout's escapes (g_slice\[0\]) and the
+  # timer drops them, so sinks are compared by the timer's names.
   set registers {}
   set macro_pins {}
   set others {}
-  while {[llength $roots]} {
-    set root  [lindex $roots 0]
-    set roots [lrange $roots 1 end]
-    foreach pin [get_fanout -from $root -flat -endpoints_only] {
-      set cell [get_property [get_cells -of_objects $pin] ref_name]
-      if {[lsearch -exact $macros $cell] >= 0} {
-        lappend macro_pins $pin
-      } elseif {[string match ICG* $cell]} {
-        lappend roots [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-      } elseif {[get_property $pin is_register_clock]} {
-        lappend registers $pin
-      } else {
-        lappend others $pin
-      }
+  set found {}
+  foreach name $sink_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "sink $name is not known to the timer"
+    }
+    dict set found [get_full_name $pin] 1
+    set inst [$block findInst [file dirname $name]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_pins $pin
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend registers $pin
+    } else {
+      lappend others $pin
     }
   }
 
   # Every macro clock pin must hang on the core tree
   set macro_clock_count 0
-  foreach inst [get_cells -hierarchical *] {
-    set cell [get_property $inst ref_name]
-    if {[lsearch -exact $macros $cell] >= 0} {
-      incr macro_clock_count [llength [get_pins -of_objects $inst -filter "is_clock == 1"]]
+  set macros_off_tree {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "is_clock == 1"] {
+      incr macro_clock_count
+      if {![dict exists $found [get_full_name $pin]]} {
+        lappend macros_off_tree [get_full_name $pin]
+      }
     }
   }
-  if {$macro_clock_count == 0} {
-    puts "check_clock_tree: note: the layout has no macro clock pins"
+
+  # Registers that the PLL clock reaches ahead of the mux belong to the
+  # mux itself; any other is a register off the core tree
+  set ahead_of_mux {}
+  set off_tree {}
+  foreach pin [all_registers -clock $source -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $found $name]} {
+      continue
+    }
+    if {[regexp {^u_clk_mux[./]} $name]} {
+      lappend ahead_of_mux $pin
+    } else {
+      lappend off_tree $name
+    }
+  }
+
+  # ------------------------------------------------------------------
+  # Parasitics
+  # ------------------------------------------------------------------
+
+  source $platform/setRC.tcl
+  if {$parasitics eq "spef"} {
+    read_spef $spef_file
+    set parasitics_text "SPEF [file tail $spef_file]"
+  } elseif {$parasitics eq "extract"} {
+    foreach net $tree_nets {
+      if {[$net getWire] eq "NULL"} {
+        error "clock net [$net getName] has no routing to extract"
+      }
+    }
+    # A net named like an instance makes the SPEF reader take the net's
+    # nodes for pins of that instance and drop the net, so such nets are
+    # renamed in memory first. The extractor leaves the timer without
+    # parasitics until they are read back from its SPEF.
+    foreach net [$block getNets] {
+      if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+      }
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    close [file tempfile extracted_spef .spef]
+    write_spef $extracted_spef
+    read_spef $extracted_spef
+    file delete $extracted_spef
+    set parasitics_text "extracted with [file tail $rules]"
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics_text "placement estimate, not for sign-off"
+  }
+
+  # Every driver on the tree must carry parasitics
+  close [file tempfile annotation_file]
+  report_parasitic_annotation -report_unannotated > $annotation_file
+  set handle [open $annotation_file]
+  set unannotated {}
+  foreach line [split [read $handle] "\n"] {
+    dict set unannotated [string trim $line] 1
+  }
+  close $handle
+  file delete $annotation_file
+  foreach driver $tree_drivers {
+    set driver [get_full_name [get_pins $driver]]
+    if {[dict exists $unannotated $driver]} {
+      error "tree driver $driver has no parasitics"
+    }
   }
 
   # ------------------------------------------------------------------
   # Arrivals
   # ------------------------------------------------------------------
 
-  # Insertion and skew are judged on the SS arrivals without the mode's
-  # OCV derates; the latest derated arrival is shown beside them
+  # Rising-edge arrivals from the clock's source. Each sink must see the
+  # mode's clock alone.
   proc arrivals {pins} {
-    set latest   -1e9
-    set earliest  1e9
-    set latest_pin   ""
-    set earliest_pin ""
-    set unclocked {}
+    set values {}
+    set foreign {}
     foreach pin $pins {
       set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        lappend unclocked [get_full_name $pin]
+      set clocks  [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+      if {$clocks ne [list $::source] || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        lappend foreign "[get_full_name $pin] ([join $clocks {, }])"
         continue
       }
-      if {$arrival > $latest} {
-        set latest $arrival
-        set latest_pin [get_full_name $pin]
-      }
-      if {$arrival < $earliest} {
-        set earliest $arrival
-        set earliest_pin [get_full_name $pin]
-      }
+      lappend values [list $arrival [get_full_name $pin]]
     }
-    return [list $latest $latest_pin $earliest $earliest_pin $unclocked]
+    return [list [lsort -real -index 0 $values] $foreign]
   }
 
-  set sinks [concat $registers $macro_pins]
-  set derated_max [lindex [arrivals $sinks] 0]
+  # Latest and earliest of each group, falling edges less half a period
+  proc measure {} {
+    set figures {}
+    lassign [arrivals [concat $::registers $::macro_pins]] sinks ::foreign
+    if {[llength $sinks]} {
+      dict set figures latest    [lindex $sinks end 0]
+      dict set figures earliest  [lindex $sinks 0 0]
+      dict set figures skew      [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+      dict set figures latest_pin   [lindex $sinks end 1]
+      dict set figures earliest_pin [lindex $sinks 0 1]
+    }
+    dict set figures mux [get_property [get_pins $::root_pin] arrival_max_rise]
+    set macros [lindex [arrivals $::macro_pins] 0]
+    if {[llength $macros]} {
+      dict set figures macro_latest   [lindex $macros end 0]
+      dict set figures macro_earliest [lindex $macros 0 0]
+    }
+    set ahead [lindex [arrivals $::ahead_of_mux] 0]
+    if {[llength $ahead]} {
+      dict set figures ahead_latest [lindex $ahead end 0]
+    }
+    set fall -1e9
+    foreach pin [concat $::registers $::macro_pins] {
+      set fall [expr {max($fall, [get_property $pin arrival_max_fall])}]
+    }
+    dict set figures fall [expr {$fall - 0.5 * [get_property [get_clocks $::source] period]}]
+    return $figures
+  }
+
+  # With the constraints' OCV derates, then without them
+  set ocv [measure]
   unset_timing_derate
-  lassign [arrivals $sinks] late_max worst_pin late_min best_pin unclocked
+  set nominal [measure]
 
 } message]} {
   give_up $message
@@ -178,44 +317,71 @@ if {[catch {
 # Table and verdict
 # ------------------------------------------------------------------
 
-set failures {}
-if {[llength $registers] == 0} {
-  lappend failures "no register clock pin found behind $root_pin"
-}
-if {[llength $macro_pins] != $macro_clock_count} {
-  lappend failures "[llength $macro_pins] of $macro_clock_count macro clock pins are on the core tree"
-}
-if {[llength $unclocked]} {
-  lappend failures "[llength $unclocked] sinks have no arrival of $source, first [lindex $unclocked 0]"
-}
+# A script error here is no miss
+if {[catch {
 
-if {[llength $failures] == 0} {
-  set skew [expr {$late_max - $late_min}]
-  puts ""
-  puts "Core clock tree, mode $mode, source $source, SS, $parasitics"
-  puts [format "  %-24s %8d" "register clock pins" [llength $registers]]
-  puts [format "  %-24s %8d" "macro clock pins" [llength $macro_pins]]
-  puts [format "  %-24s %8d" "other endpoints" [llength $others]]
-  foreach pin [lrange $others 0 4] {
-    puts "    other endpoint [get_full_name $pin]"
+  set failures {}
+  if {[llength $registers] == 0} {
+    lappend failures "no register clock pin found behind $root_pin"
   }
-  puts ""
-  puts [format "  %-20s %10s %10s  %s" figure "ps" "limit" "result"]
-  set insertion_result [expr {$late_max <= $insertion_limit ? "pass" : "FAIL"}]
-  set skew_result      [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
-  puts [format "  %-20s %10.1f %10.1f  %s" "insertion max" $late_max $insertion_limit $insertion_result]
-  puts [format "  %-20s %10.1f %10s  %s" "insertion min" $late_min "" ""]
-  puts [format "  %-20s %10.1f %10s  %s" "insertion max, OCV" $derated_max "" ""]
-  puts [format "  %-20s %10.1f %10.1f  %s" "skew" $skew $skew_limit $skew_result]
-  puts ""
-  puts "  latest sink   $worst_pin"
-  puts "  earliest sink $best_pin"
-  if {$insertion_result ne "pass"} {
-    lappend failures [format "insertion delay %.1f ps over %.0f ps" $late_max $insertion_limit]
+  if {$macro_clock_count == 0} {
+    lappend failures "the layout has no macro clock pins"
   }
-  if {$skew_result ne "pass"} {
-    lappend failures [format "skew %.1f ps over %.0f ps" $skew $skew_limit]
+  if {[llength $macros_off_tree]} {
+    lappend failures "[llength $macros_off_tree] of $macro_clock_count macro clock pins are off the core tree, first [lindex $macros_off_tree 0]"
   }
+  if {[llength $off_tree]} {
+    lappend failures "[llength $off_tree] registers on $source are off the core tree, first [lindex $off_tree 0]"
+  }
+  if {[llength $foreign]} {
+    lappend failures "[llength $foreign] sinks lack an arrival of $source alone, first [lindex $foreign 0]"
+  }
+
+  puts ""
+  puts "Core clock tree, mode $mode, source $source, SS, $parasitics_text"
+  puts [format "  %-34s %8d" "register clock pins" [llength $registers]]
+  puts [format "  %-34s %8d" "macro clock pins" [llength $macro_pins]]
+  puts [format "  %-34s %8d" "registers ahead of the mux" [llength $ahead_of_mux]]
+  puts [format "  %-34s %8d" "other loads" [expr {[llength $others] + [llength $port_sinks]}]]
+  foreach name [lrange [concat $port_sinks [lmap pin $others {get_full_name $pin}]] 0 4] {
+    puts "    other load $name"
+  }
+
+  if {[llength $failures] == 0} {
+    set insertion [dict get $ocv latest]
+    set skew      [dict get $ocv skew]
+    set insertion_result [expr {$insertion <= $insertion_limit ? "pass" : "FAIL"}]
+    set skew_result      [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
+    set rows [list \
+      latest         "insertion, latest sink"             $insertion_limit $insertion_result \
+      earliest       "insertion, earliest sink"           "" "" \
+      skew           "skew"                               $skew_limit $skew_result \
+      mux            "mux output"                         "" "" \
+      macro_latest   "macro clock pins, latest"           "" "" \
+      macro_earliest "macro clock pins, earliest"         "" "" \
+      ahead_latest   "registers ahead of the mux, latest" "" "not judged" \
+      fall           "falling edge, latest sink"          "" "not judged"]
+    puts ""
+    puts [format "  %-36s %8s %8s %8s  %s" "figure, ps from the PLL pin" OCV nominal limit result]
+    foreach {key label limit result} $rows {
+      if {[dict exists $ocv $key]} {
+        puts [string trimright [format "  %-36s %8.1f %8.1f %8s  %s" $label [dict get $ocv $key] \
+                [dict get $nominal $key] [expr {$limit eq "" ? "" : [format %.1f $limit]}] $result]]
+      }
+    }
+    puts ""
+    puts "  latest sink   [dict get $ocv latest_pin]"
+    puts "  earliest sink [dict get $ocv earliest_pin]"
+    if {$insertion_result ne "pass"} {
+      lappend failures [format "insertion delay %.1f ps over %.0f ps" $insertion $insertion_limit]
+    }
+    if {$skew_result ne "pass"} {
+      lappend failures [format "skew %.1f ps over %.0f ps" $skew $skew_limit]
+    }
+  }
+
+} message]} {
+  give_up $message
 }
 
 foreach failure $failures {

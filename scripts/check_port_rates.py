@@ -70,5 +70,9 @@ def main():
     print("check_port_rates: PASS")
 
 
+# A crash would leave status 1, which reads as a miss
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        give_up(f"{type(error).__name__}: {error}")

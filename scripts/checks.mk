@@ -42,7 +42,7 @@ expect_miss = if [ $$rc -eq 1 ]; then echo "$(1): miss reported as expected"; \
 KIT_LIBS := $(foreach vt,RVT LVT SLVT,\
               $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
               $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
-GATE_MODELS := $(wildcard tb/cells/ICG*.sv)
+GATE_MODELS := $(wildcard tb/cells/ICG*.sv) $(CHECKS)/gate_models_vt.v
 RTL_MODELS  := $(wildcard tb/cells/*.sv)
 SRAM_MODELS := $(wildcard model/sram/*.sv)
 
@@ -54,6 +54,13 @@ $(CHECKS)/kit_cells.v:
 	  || { tail -20 $(CHECKS)/kit_cells.log; exit 2; }
 	sed 's/ <= / <= #0.01 /' $(CHECKS)/kit_cells_plain.v > $@
 
+# The layout may take a clock gate of any threshold voltage (the clock
+# mux gates are SLVT), so the gate models are copied for LVT and SLVT
+$(CHECKS)/gate_models_vt.v: $(wildcard tb/cells/ICG*_R.sv)
+	@mkdir -p $(CHECKS)
+	@test -n "$^" || { echo "gate models: none in tb/cells"; exit 2; }
+	for flavor in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/" $^; done > $@
+
 # ==================================================================
 # Clock tree insertion delay and skew
 # ==================================================================
@@ -62,8 +69,10 @@ CLOCK_DEF   ?= $(BUILD)/pnr/final.def
 CLOCK_SPEF  ?=
 CLOCK_MODES := full derated
 
-# $(call clock_tree,DEF,MODE,SDC,LOG)
-clock_tree = CLOCK_DEF=$(1) CLOCK_MODE=$(2) CLOCK_SDC=$(3) CLOCK_SPEF=$(CLOCK_SPEF) \
+# Each mode extracts the routed clock nets itself, unless CLOCK_SPEF
+# names the layout's parasitics.
+# $(call clock_tree,DEF,MODE,SDC,LOG,SETTINGS)
+clock_tree = CLOCK_DEF=$(1) CLOCK_MODE=$(2) CLOCK_SDC=$(3) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_THREADS=4 $(5) \
              $(OPENROAD_CMD) -exit scripts/check_clock_tree.tcl > $(4) 2>&1; rc=$$?; \
              grep -E '^(Core clock tree|  |check_clock_tree:)' $(4) || tail -20 $(4)
 
@@ -71,12 +80,14 @@ check-clock-tree:
 	@mkdir -p $(CHECKS)
 	@status=0; for mode in $(CLOCK_MODES); do \
 	  $(call clock_tree,$(CLOCK_DEF),$$mode,constraints/lre_$$mode.sdc,$(CHECKS)/clock_tree_$$mode.log); \
-	  [ $$rc -eq 0 ] || status=1; \
+	  [ $$rc -eq 0 ] || status=$$rc; \
 	done; exit $$status
 
+# The case layout is not routed, so its wires are estimated
 check-clock-tree-case:
 	@mkdir -p $(CHECKS)
-	@$(call clock_tree,tests/cases/clock_tree_long_branch.def,full,tests/cases/clock_tree_long_branch.sdc,$(CHECKS)/clock_tree_case.log); \
+	@$(call clock_tree,tests/cases/clock_tree_long_branch.def,full,tests/cases/clock_tree_long_branch.sdc,\
+	  $(CHECKS)/clock_tree_case.log,CLOCK_SPEF= CLOCK_PARASITICS=placement); \
 	$(call expect_miss,check_clock_tree)
 
 # ==================================================================
@@ -98,26 +109,34 @@ check-slvt-case:
 SCAN_DEF ?= $(firstword $(wildcard $(BUILD)/pnr/final.def) $(BUILD)/pnr/scan_stitch.def)
 SCAN_MAP ?= $(BUILD)/pnr/scan_chains.txt
 
-# $(call scan_shift,NETLIST,MAP,FILES,NAME): trace, then shift
-scan_shift = rc=0; \
-  $(PYTHON) scripts/check_scan.py trace $(1) $(2) $(CHECKS)/$(4)_lengths.f || rc=1; \
+# $(call scan_shift,NETLIST,MAP,FILES,NAME): trace, then shift. The
+# status is the worse of the two steps.
+scan_shift = rc=0; rm -f $(CHECKS)/$(4)_lengths.f; \
+  $(PYTHON) scripts/check_scan.py trace $(1) $(2) $(CHECKS)/$(4)_lengths.f; \
+  step=$$?; [ $$step -le $$rc ] || rc=$$step; \
   printf '%s\n' $(3) tb/lre_scan_tb.sv > $(CHECKS)/$(4)_files.f; \
   $(call CHECK_SIM,$(CHECKS)/$(4)_files.f,lre_scan_tb,$$(cat $(CHECKS)/$(4)_lengths.f)) \
     > $(CHECKS)/$(4)_sim.log 2>&1; \
-  $(PYTHON) scripts/check_scan.py judge $(CHECKS)/$(4)_sim.log $(CHECKS)/$(4)_lengths.f || rc=1
+  $(PYTHON) scripts/check_scan.py judge $(CHECKS)/$(4)_sim.log $(CHECKS)/$(4)_lengths.f; \
+  step=$$?; [ $$step -le $$rc ] || rc=$$step
 
 SCAN_FILES      = $(CHECKS)/kit_cells.v $(GATE_MODELS) $(SRAM_MODELS) $(CHECKS)/scan_netlist.v
 SCAN_CASE_FILES = $(CHECKS)/kit_cells.v tests/cases/scan_chain_broken.v
 
-check-scan: $(CHECKS)/kit_cells.v
+check-scan: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
 	@NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(CHECKS)/scan_netlist.v \
 	  $(OPENROAD_CMD) -exit scripts/write_netlist.tcl > $(CHECKS)/scan_netlist.log 2>&1 \
 	  || { tail -20 $(CHECKS)/scan_netlist.log; exit 2; }
 	@$(call scan_shift,$(CHECKS)/scan_netlist.v,$(SCAN_MAP),$(SCAN_FILES),scan); exit $$rc
 
+# A map that misses a flop, and one that names a flop the netlist lacks
 check-scan-case: $(CHECKS)/kit_cells.v
 	@$(PYTHON) scripts/check_scan.py trace tests/cases/scan_chain_broken.v tests/cases/scan_chain_short.map \
 	  $(CHECKS)/scan_case_short_lengths.f; rc=$$?; $(call expect_miss,check_scan trace)
+	@$(PYTHON) scripts/check_scan.py trace tests/cases/scan_chain_broken.v tests/cases/scan_chain_unmatched.map \
+	  $(CHECKS)/scan_case_unmatched_lengths.f > $(CHECKS)/scan_case_unmatched.log; rc=$$?; \
+	grep FAIL $(CHECKS)/scan_case_unmatched.log; \
+	grep -q 'not in the netlist' $(CHECKS)/scan_case_unmatched.log || rc=0; $(call expect_miss,check_scan names)
 	@$(call scan_shift,tests/cases/scan_chain_broken.v,tests/cases/scan_chain_broken.map,$(SCAN_CASE_FILES),scan_case); \
 	$(call expect_miss,check_scan shift)
 
@@ -131,16 +150,23 @@ CHECK_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 XRESET_FILES    = $(if $(XRESET_NETLIST),$(CHECKS)/kit_cells.v $(GATE_MODELS) $(SRAM_MODELS) $(XRESET_NETLIST),\
                     $(CHECK_RTL) $(RTL_MODELS) $(SRAM_MODELS))
 
-# $(call xreset,FILES,NAME)
+# $(call xreset,FILES,NAME,PLUSARGS)
 xreset = printf '%s\n' $(1) tb/lre_xreset_tb.sv > $(CHECKS)/$(2)_files.f; \
-  $(call CHECK_SIM,$(CHECKS)/$(2)_files.f,lre_xreset_tb,) > $(CHECKS)/$(2).log 2>&1; rc=$$?; \
+  $(call CHECK_SIM,$(CHECKS)/$(2)_files.f,lre_xreset_tb,$(3)) > $(CHECKS)/$(2).log 2>&1; rc=$$?; \
   grep '^XRESET' $(CHECKS)/$(2).log | head -30; \
   if [ $$rc -eq 0 ] && ! grep -q '^XRESET PASS' $(CHECKS)/$(2).log; then \
-    tail -20 $(CHECKS)/$(2).log; echo "check_xreset: no verdict in $(CHECKS)/$(2).log"; rc=2; fi
+    tail -20 $(CHECKS)/$(2).log; echo "check_xreset: no verdict in $(CHECKS)/$(2).log"; rc=2; fi; \
+  if [ $$rc -ne 0 ] && ! grep -q 'XRESET FAIL' $(CHECKS)/$(2).log; then \
+    tail -20 $(CHECKS)/$(2).log; echo "check_xreset: the run ended without a verdict"; rc=2; fi
 
-check-xreset: $(CHECKS)/kit_cells.v
+# Once at each rate
+check-xreset: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
 	@echo "check_xreset: $(if $(XRESET_NETLIST),netlist $(XRESET_NETLIST),RTL)"
-	@$(call xreset,$(XRESET_FILES),xreset); exit $$rc
+	@status=0; for rate in full derated; do \
+	  echo "check_xreset: $$rate rate"; \
+	  $(call xreset,$(XRESET_FILES),xreset_$$rate,$$([ $$rate = full ] || echo +derated)); \
+	  [ $$rc -eq 0 ] || status=$$rc; \
+	done; exit $$status
 
 check-xreset-case:
 	@mkdir -p $(CHECKS)

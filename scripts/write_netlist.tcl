@@ -20,5 +20,14 @@ foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256} {
 }
 read_def $def_file
 
+# Verilog keeps nets and instances in one name space, so a net named
+# like an instance is renamed
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # Taps, fill and decap have no function
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_OUT)

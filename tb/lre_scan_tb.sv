@@ -25,7 +25,8 @@ module lre_scan_tb;
   logic [15:0] scan_in    = '0;
   wire  [15:0] scan_out;
 
-  // The netlist written from the layout has one port for each bit
+  // A netlist written from the layout declares the scan ports as buses,
+  // one from other writers as single bits (SCAN_PORT_BITS)
   lre_top dut (
     .clk_pll_a  (clk_pll_a),
     .clk_pll_b  (clk_pll_b),
@@ -37,6 +38,7 @@ module lre_scan_tb;
     .rate_sel   (rate_sel),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
+`ifdef SCAN_PORT_BITS
     .\scan_in[0]  (scan_in[0]),
     .\scan_out[0] (scan_out[0]),
     .\scan_in[1]  (scan_in[1]),
@@ -69,6 +71,10 @@ module lre_scan_tb;
     .\scan_out[14] (scan_out[14]),
     .\scan_in[15]  (scan_in[15]),
     .\scan_out[15] (scan_out[15])
+`else
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+`endif
   );
 
   int   length    [CHAINS];
