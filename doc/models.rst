@@ -271,20 +271,24 @@ them as follows. Each is needed for the checks to pass.
 ============
 
 Each counterexample and each decision above is a test case for the
-top-level testbench. Lines A and B have equal address bits [10:0] and
-different tags, and are not log lines. "Edge n" counts from the edge at
-which the first request of the case is taken. A case passes when every
-read returns the data of the newest write to its line taken before it,
-no beat is lost or duplicated at the ports, and the home lines hold the
-expected data once the walk is drained.
+top-level testbench. Lines A, B and C have equal address bits [10:0] and
+different tags, and are not log lines. Where B must meet a conflict, C
+is written first and holds the set's other way, which the one-way models
+leave out (section 1). "Edge n" counts from the edge at which the first
+request of the case is taken. A case passes when every read returns the
+data of the newest write to its line taken before it, no beat is lost or
+duplicated at the ports, and the home lines hold the expected data once
+the walk is drained. The last column names the testbench run that
+covers the case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 11 42 35 12
 
    * - Case
      - Input sequence at the ports
      - Expected outcome
+     - Run
    * - TC-M1 recovery renumbering
      - ``CTRL.START`` on an empty log. Write A=x, then B=y, and accept
        their log writes. Assert ``core_rst_n``, then turn word 1 of the
@@ -295,22 +299,31 @@ expected data once the walk is drained.
        to its number and ``TAIL`` equal to that number plus
        ``LOG_SIZE``. The second recovery writes A=z home, ends at the
        next record and does not write B=y home.
+     - ``recovery``
    * - TC-M2 checkpoint waits for the superseding header
-     - Fill 63 records with writes to other lines. Write B=u and wait for
-       its header handshake. Set ``PACE`` to 65535, write B=v, and hold
-       ``mem_cmd_ready`` low for one to four cycles at a time so that the
-       checkpoint (a write to ``LOG_BASE + 2*LOG_SIZE``) is offered before
-       B's second header. Assert ``core_rst_n`` in the cycle after the
+     - Just after a recovery, with ``PACE`` at 0, write G 63 times and
+       then B=u, and wait for their header handshakes. Hold
+       ``mem_cmd_ready`` low, write G and B=v, and set ``PACE`` to 65535.
+       Read ``HEAD``, then let ``mem_cmd_ready`` go with low phases of one
+       to four cycles. Assert ``core_rst_n`` in the cycle after the
        checkpoint handshake, then ``CTRL.START``.
-     - No checkpoint handshake comes before the header handshake of B=v.
-       After recovery a read of B returns v.
+     - Every record up to u is skipped with no media traffic, so
+       ``HEAD`` reads 64 past the start while B=v's header waits at the
+       port. No checkpoint handshake comes before the header handshake of
+       B=v, and the checkpoint holds that head. After recovery a read of
+       B returns v.
+     - ``recovery``
    * - TC-M3 no-op record at a conflict
-     - Write A=x at edge 0, write B=y at edge 8, write A=w at edge 9, read
-       B at edge 10. Let the walk drain. Repeat with ``core_rst_n`` after
-       B's first no-op header handshake, then ``CTRL.START``.
-     - B=y is logged once under a new number, after A's clear. The read
-       returns y. Home ends A=w and B=y. Recovery passes over the no-op
-       record and ends at the first unwritten record.
+     - Write C and wait for its log writes. Write A=x at edge 0, C at
+       edge 4, B=y at edge 8, A=w at edge 9, read B at edge 10. Let the
+       walk drain. Repeat with ``core_rst_n`` after B's first no-op header
+       handshake, then ``CTRL.START``.
+     - B=y is logged once under a new number, after the home write of x,
+       whose clear is the set's first effective one. A=w meets the
+       blocked index and leaves a no-op. The read returns y. Home ends
+       A=w, B=y and C. Recovery passes over the no-op record and ends at
+       the first unwritten record.
+     - ``recovery``
    * - TC-P1 clear one cycle behind a write
      - Write A=x and let the walker replay it, holding ``mem_cmd_ready``
        low while its home write is offered. Write A=w, then accept the
@@ -318,20 +331,24 @@ expected data once the walk is drained.
        edge at which write A=w is taken. Read A after each.
      - The clear of x takes no effect. The read returns w. A's record of
        w is replayed, and home ends A=w.
+     - ``hazards``
    * - TC-P2 back-to-back requests to one index
-     - Write A=x at edge 0 and write B=y at edge 1. Separately, write A=x
-       at edge 0 and read A at edge 1. Separately, with ``PACE`` at 65535,
-       write A=u, wait for its header handshake, and write A=x at each
-       edge of the following 12, one case each, so that the walker's
-       lookup of u falls one cycle behind the write in one of them.
-     - B meets a conflict and is logged after A's clear. The read returns
-       x from the log. u is skipped or replayed before x, and home ends
-       A=x and B=y.
+     - Write C. Write A=x at edge 0 and write B=y at edge 1. Separately,
+       write A=x at edge 0 and read A at edge 1 with ``PACE`` at 0.
+       Separately, with ``PACE`` at 65535, write A=u, wait for its header
+       handshake, and write A=x at each edge of the following 12, one
+       case each, so that the walker's lookup of u falls one cycle behind
+       the write in one of them.
+     - B meets a conflict, leaves one no-op record and is logged after
+       the set's first effective clear. The read returns x from the log.
+       u is skipped or replayed before x, and home ends A=x and B=y.
+     - ``hazards``
    * - TC-P3 blocked list timing
-     - Write A=x at edge 0. Write B=y at edge 3. Read B at every edge n
-       from 4 to 10, one case each.
-     - B=y meets a conflict. Every read of B waits behind it and returns
-       y.
+     - Write C. Write A=x at edge 0. Write B=y at edge 3. Read B at every
+       edge n from 4 to 10, one case each.
+     - B=y meets a conflict and leaves one no-op record. Every read of B
+       waits behind it and returns y.
+     - ``conflicts``
    * - TC-P4 conflict queue reserve
      - Write A=x, then write B=y (conflict) while holding
        ``mem_cmd_ready`` low for A's home write. Offer reads of A and B
@@ -339,10 +356,14 @@ expected data once the walk is drained.
      - ``fg_req_ready`` falls before more than eight requests wait. Every
        read returns in its order with the newest data once the home write
        is accepted.
+     - ``conflicts``
    * - TC-P5 clear while a conflict is on its way
-     - Write A=x and hold its home write. Write B=y so that its decision
-       (edge 4) falls one cycle before the decision of A's clear, by
-       accepting the home write at each edge from -4 to +4 around B's
-       request.
-     - B sees the clear, retries, and is logged. No request waits for
-       ever.
+     - Write A=x and C, and hold the home write of A. Write B=y so that
+       its decision (edge 4) falls one cycle before the decision of A's
+       clear, by accepting the home write at each edge from -6 to +6
+       around B's request. Hold the home write of C meanwhile.
+     - B sees the clear of A and retries while the home write of C is
+       still held, so ``CONFLICT_WAITING`` clears, and B is logged. The
+       sweep gives both a conflict and an accepted write. No request
+       waits for ever.
+     - ``conflicts``

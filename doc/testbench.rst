@@ -55,8 +55,9 @@ what the media returned.
 The media model holds every line and executes each command when it is
 accepted, so commands to one line take effect in acceptance order. Reads
 return after a random delay, in random, first-in or last-in order, with
-random gaps on ``mem_rsp_valid``, and ``mem_cmd_ready`` is random or can
-be held against one home write. At a core reset the model drops its
+random gaps on ``mem_rsp_valid``. ``mem_cmd_ready`` is random, low in
+bursts of one to four cycles, low for a whole stop, or held against the
+home writes of up to two lines. At a core reset the model drops its
 pending reads, as a media controller reset with the engine would, and
 keeps its contents.
 
@@ -127,20 +128,25 @@ Run                                    Coverage
                                        over three sets of one slice, reads between a replay's
                                        log read and its home write, a host write in each cycle around a
                                        replay clear in way 0 and in way 1, walker returns in both
-                                       orders
+                                       orders, three table writes in a row in every slice with a
+                                       lookup of the second one cycle behind the third, TC-P1, TC-P2
 ``+test=conflicts +seed=4``            a waiting write with writes to a line that holds an entry behind
                                        it, a full conflict queue, order on one set, waiting requests
                                        on eight sets of one slice at once, a read of a waiting write's
                                        line behind walker lookups of its set, exactly one no-op for a
                                        write that waits across a clear without effect (set 0 of slice
-                                       0 included), conflict-heavy traffic
+                                       0 included), conflict-heavy traffic, eight waiting requests of
+                                       every slice that fill its blocked list with a read of the last
+                                       one's line behind it and then a write to each of its 128 sets,
+                                       which must leave no no-op record, TC-P3, TC-P4, TC-P5
 ``+test=walk_full +seed=5``            full walk queue with pace 0, replay share of the media port, pace
                                        accumulator rates, log wrap of the smallest log and the checkpoint
 ``+test=recovery +seed=6``             recovery over torn, stale and single-bit-error records, host data
                                        with a correctable error, a missing checkpoint, a checkpoint line
                                        with a correct CRC under the record marker (the walk starts at
                                        ``LOG_HEAD``), an uncorrectable header word and the renumbering
-                                       after it, and a second power failure after a discarded record
+                                       after it, a second power failure after a discarded record,
+                                       TC-M1, TC-M2, TC-M3
 ``+test=errors +seed=7``               CRC, marker and ECC errors in normal operation, counters, error
                                        address and number, interrupts, write-one-to-clear and
                                        write-to-zero, traffic after a poisoned record
@@ -162,6 +168,42 @@ random scan inputs during the power-on resets, with a read and a write
 offered before the foreground opens. Lines that share their low eleven
 address bits share a slice and a set at either slice count, so the tests
 that need a conflict write three such lines.
+
+3.1 Directed cases
+------------------
+
+The test cases of the protocol models, TC-M1 to TC-P5, run inside the
+runs listed in the table below, which gives what each checks beyond the
+scoreboard. A directed case places its requests at chosen edges with the
+media always ready, and fails when a request is not taken at exactly its
+planned edge. Where a case needs B to meet a conflict, a third line C of
+the same set is written first and holds the set's other way.
+
+=======  ========================  ==============================================================
+Case     Run                       Checks
+=======  ========================  ==============================================================
+TC-M1    ``+test=recovery``        ``RECOVERY_END`` and ``TAIL`` at the uncorrectable header, no
+                                   record after it survives, the rewrite of A is found by the next
+                                   recovery
+TC-M2    ``+test=recovery``        ``HEAD`` is 64 past the start while the header of B=v waits
+                                   at the stopped port, no checkpoint before that header, the
+                                   checkpoint holds that head, a read of B after recovery returns v
+TC-M3    ``+test=recovery``        one no-op record for B, B logged after the home write of A, a
+                                   no-op for the write of A behind B; after a power failure at
+                                   B's no-op header, ``RECOVERY_END`` past the no-op record
+TC-P1    ``+test=hazards``         a host write in each cycle from -12 to +12 around the accepted
+                                   home write, reads after it
+TC-P2    ``+test=hazards``         one no-op record for B one edge behind A, a read one edge
+                                   behind a write served from the log, a rewrite of A at each of
+                                   the 12 edges after the header of u
+TC-P3    ``+test=conflicts``       one no-op record for B, the read of B at each edge from 4 to 10
+                                   returns y
+TC-P4    ``+test=conflicts``       at most eight requests taken with the media stopped and
+                                   ``fg_req_ready`` low, order kept on the index
+TC-P5    ``+test=conflicts``       the home write of A accepted at each edge from -6 to +6 around
+                                   B, with the home write of C held, ``CONFLICT_WAITING`` clears
+                                   within 400 ns, and the sweep reaches both outcomes
+=======  ========================  ==============================================================
 
 4 Debug options
 ===============

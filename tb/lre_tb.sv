@@ -633,6 +633,42 @@ module lre_tb;
     end
   endtask
 
+  // A line of the same slice and set as another, with a tag from a range of its own
+  function automatic line_t same_set(line_t line, int tag_low);
+    return {23'(urange(tag_low, tag_low + 999)), line[10:0]};
+  endfunction
+
+  // No-op records that name a line in this session
+  function automatic int noops_of(line_t line);
+    int count;
+    count = 0;
+    foreach (records[seq]) begin
+      if (records[seq].kind == KIND_NOOP && records[seq].line == line && records[seq].session == session_id) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void start_take_log();
+    u_host.take_log.delete();
+    u_host.take_log_enable = 1'b1;
+  endfunction
+
+  // Directed cases place requests at chosen edges, so each must be taken exactly there
+  function automatic void check_takes(string what, int offsets[$]);
+    string text;
+    bit bad;
+    u_host.take_log_enable = 1'b0;
+    bad = u_host.take_log.size() != offsets.size();
+    foreach (offsets[i]) begin
+      if (!bad && u_host.take_log[i] - u_host.take_log[0] != longint'(offsets[i])) bad = 1'b1;
+    end
+    if (bad) begin
+      text = "";
+      foreach (u_host.take_log[i]) text = {text, $sformatf(" %0d", u_host.take_log[i] - u_host.take_log[0])};
+      fail($sformatf("%s: requests taken at edges%s, planned at %p", what, text, offsets));
+    end
+  endfunction
+
   function automatic void media_random();
     u_media.ready_percent = 70;
     u_media.return_percent = 80;
@@ -1021,6 +1057,105 @@ module lre_tb;
       for (int i = 0; i < 40; i++) u_host.write_line(make_line(urange(4001, 5000), urange(0, 127), urange(0, 15)), INJ_NONE, 0);
       drain("returns in both orders");
     end
+
+    media_fast();
+    case_tracker_rows();
+    case_back_to_back();
+  endtask
+
+  // Three table writes in a row in one slice, then lookups of their lines. As the third
+  // is decided the tracker holds the first write as old and the second as new, and the
+  // lookup one cycle behind must still take the second write's number. Every other round
+  // puts a read in the third place, since every lookup loads a tracker entry's fields.
+  task automatic case_tracker_rows();
+    reg_write(REG_PACE, 32'h0);
+    for (int round = 0; round < 16; round++) begin
+      line_t lines[3];
+      longint start;
+      int slice;
+      slice = round % 8 + 8 * urange(0, 1);
+      for (int s = 0; s < 3; s++) lines[s] = make_line(urange(11001, 12000), 20 * s + urange(0, 19), slice);
+      wait_host_idle(5000, "tracker rows");
+      cycles(10);
+      start_take_log();
+      start = u_host.cycle + 2;
+      u_host.write_line(lines[0], INJ_NONE, start);
+      u_host.write_line(lines[1], INJ_NONE, start);
+      if (round % 2 == 0) begin
+        u_host.write_line(lines[2], INJ_NONE, start);
+        u_host.read_line(lines[1], start);
+      end else begin
+        u_host.read_line(lines[2], start);
+        u_host.read_line(lines[1], start);
+        u_host.write_line(lines[2], INJ_NONE, start);
+      end
+      u_host.read_line(lines[2], start);
+      u_host.read_line(lines[0], start);
+      wait_host_idle(5000, "tracker rows");
+      if (round % 2 == 0) check_takes($sformatf("tracker rows in slice %0d", slice), '{0, 1, 2, 3, 4, 5});
+      else check_takes($sformatf("tracker rows in slice %0d", slice), '{0, 1, 2, 3, 4, 5, 6});
+    end
+    drain("tracker rows");
+  endtask
+
+  // TC-P2: back-to-back requests to one index. Line C holds the set's other way, so that
+  // B meets the conflict that the one-way model finds.
+  task automatic case_back_to_back();
+    line_t line_a;
+    line_t line_b;
+    line_t line_c;
+    longint start;
+    int id;
+
+    reg_write(REG_PACE, 32'h0);
+    for (int round = 0; round < 4; round++) begin
+      line_c = make_line(urange(12001, 13000), urange(0, 63), urange(0, 15));
+      line_a = same_set(line_c, 13001);
+      line_b = same_set(line_c, 14001);
+      u_host.write_line(line_c, INJ_NONE, 0);
+      wait_host_idle(2000, "TC-P2 set-up");
+      cycles(10);
+
+      // Write A and write B one edge apart
+      start_take_log();
+      start = u_host.cycle + 2;
+      u_host.write_line(line_a, INJ_NONE, start);
+      u_host.write_line(line_b, INJ_NONE, start + 1);
+      wait_host_idle(5000, "TC-P2 writes");
+      check_takes("TC-P2 writes", '{0, 1});
+      drain("TC-P2 writes");
+      if (noops_of(line_b) != 1) fail($sformatf("TC-P2: write of B one edge behind A left %0d no-op records", noops_of(line_b)));
+      reg_write(REG_PACE, 32'h0);
+
+      // Write A and read A one edge apart; the walk is stopped, so x can come only from the log
+      start_take_log();
+      start = u_host.cycle + 2;
+      u_host.write_line(line_a, INJ_NONE, start);
+      u_host.read_line(line_a, start + 1);
+      wait_host_idle(5000, "TC-P2 read");
+      check_takes("TC-P2 read", '{0, 1});
+      if (writes[newest_write(line_a)].home_written) fail("TC-P2: home write with the walk stopped");
+      drain("TC-P2 read");
+    end
+
+    // A write of A at each of the 12 edges after the header of u, so that the walker's
+    // lookup of u falls one cycle behind it in one of them
+    for (int k = 0; k < 12; k++) begin
+      line_a = make_line(urange(15001, 16000), urange(0, 127), urange(0, 15));
+      reg_write(REG_PACE, 32'hFFFF);
+      u_host.write_line(line_a, INJ_NONE, 0);
+      id = -1;
+      while (id < 0 || !writes[id].logged) begin
+        @(posedge core_clk_out);
+        id = newest_write(line_a);
+      end
+      start_take_log();
+      u_host.write_line(line_a, INJ_NONE, u_host.cycle + k);
+      u_host.read_line(line_a, 0);
+      wait_host_idle(5000, "TC-P2 write behind u");
+      check_takes("TC-P2 write behind u", '{0, 1});
+      drain("TC-P2 write behind u");
+    end
   endtask
 
   // ==================================================================
@@ -1244,6 +1379,166 @@ module lre_tb;
       traffic(1000, 6, 65, 0);
     end
     drain("conflict traffic");
+
+    media_fast();
+    u_host.valid_percent = 100;
+    u_host.ready_percent = 100;
+    case_blocked_list_full();
+    case_blocked_timing();
+    case_clear_near_conflict();
+  endtask
+
+  // Eight waiting requests of one slice fill its blocked list, the last of them a conflict
+  // on a set of its own. A read of that line must wait behind it, and once everything has
+  // drained no set of the slice may still be blocked.
+  task automatic case_blocked_list_full();
+    for (int round = 0; round < 8; round++) begin
+      line_t line_a;
+      line_t line_d;
+      line_t line_b;
+      line_t line_e;
+      line_t line_f;
+      line_t line_g;
+      longint taken;
+      longint noops;
+      int slice;
+      slice = round + 8 * urange(0, 1);
+      reg_write(REG_PACE, 32'h0);
+      line_a = make_line(urange(81001, 82000), urange(1, 30), slice);
+      line_d = same_set(line_a, 82001);
+      line_b = same_set(line_a, 83001);
+      line_f = make_line(urange(84001, 85000), urange(32, 62), slice);
+      line_g = same_set(line_f, 85001);
+      line_e = same_set(line_f, 86001);
+
+      // Records of another slice come first in the log, so that the walker's lookups
+      // stay off this slice while the requests are decided
+      for (int k = 0; k < 8; k++) u_host.write_line(make_line(urange(87001, 88000), k, (slice + 1) % 16), INJ_NONE, 0);
+      u_host.write_line(line_a, INJ_NONE, 0);
+      u_host.write_line(line_d, INJ_NONE, 0);
+      for (int k = 0; k < 40; k++) u_host.write_line(make_line(urange(88001, 89000), k, (slice + 2) % 16), INJ_NONE, 0);
+      u_host.write_line(line_f, INJ_NONE, 0);
+      u_host.write_line(line_g, INJ_NONE, 0);
+      wait_host_idle(5000, "blocked list set-up");
+      cycles(20);
+
+      // Seven requests to the first set and a conflict on the second, taken while the media is stopped
+      u_media.stall = 1'b1;
+      taken = u_host.taken_writes + u_host.taken_reads;
+      u_host.write_line(line_b, INJ_NONE, 0);
+      u_host.read_line(line_a, 0);
+      u_host.read_line(line_d, 0);
+      u_host.read_line(line_b, 0);
+      u_host.read_line(line_a, 0);
+      u_host.read_line(line_d, 0);
+      u_host.read_line(line_b, 0);
+      u_host.write_line(line_e, INJ_NONE, 0);
+      u_host.read_line(line_e, 0);
+      u_host.read_line(line_f, 0);
+      cycles(60);
+      if (u_host.taken_writes + u_host.taken_reads - taken != 8) begin
+        fail($sformatf("blocked list: %0d requests taken with the media stopped, the case needs 8",
+                       u_host.taken_writes + u_host.taken_reads - taken));
+      end
+      u_media.stall = 1'b0;
+      wait_host_idle(20000, "blocked list full");
+      wait_status(ST_CONFLICT, 1'b0, 20000, "blocked list full");
+      if (!writes[newest_write(line_e)].logged) fail($sformatf("waiting write to %h not logged", line_e));
+      drain("blocked list full");
+
+      // A write to every set of the slice, with nothing waiting, is accepted. The set is
+      // taken from address bits [9:3], as eight slices place it.
+      noops = count_noops;
+      for (int set = 0; set < 128; set++) begin
+        u_host.write_line({23'(urange(89001, 90000)), 1'b0, set[6:0], slice[2:0]}, INJ_NONE, 0);
+      end
+      drain("every set of the slice");
+      if (count_noops != noops) fail($sformatf("%0d no-op records for writes to free sets of slice %0d", count_noops - noops, slice));
+    end
+  endtask
+
+  // TC-P3: a read of B at each edge from 4 to 10 behind a write of B at edge 3 that meets a
+  // conflict. Line C holds the set's other way.
+  task automatic case_blocked_timing();
+    reg_write(REG_PACE, 32'h0);
+    for (int n = 4; n <= 10; n++) begin
+      line_t line_a;
+      line_t line_b;
+      line_t line_c;
+      longint start;
+      line_c = make_line(urange(91001, 92000), urange(0, 63), urange(0, 15));
+      line_a = same_set(line_c, 92001);
+      line_b = same_set(line_c, 93001);
+      u_host.write_line(line_c, INJ_NONE, 0);
+      wait_host_idle(2000, "TC-P3 set-up");
+      cycles(10);
+      start_take_log();
+      start = u_host.cycle + 2;
+      u_host.write_line(line_a, INJ_NONE, start);
+      u_host.write_line(line_b, INJ_NONE, start + 3);
+      u_host.read_line(line_b, start + n);
+      wait_host_idle(20000, "TC-P3");
+      check_takes($sformatf("TC-P3 read at edge %0d", n), '{0, 3, n});
+      drain("TC-P3");
+      if (noops_of(line_b) != 1) fail($sformatf("TC-P3: write of B left %0d no-op records, expected 1", noops_of(line_b)));
+    end
+  endtask
+
+  // TC-P5: a write of B that meets a conflict around the clear that frees its set. The home
+  // write of A is accepted at each edge from 6 before to 6 after B is taken, and the home
+  // write of C is held meanwhile, so only the clear of A can let B in.
+  task automatic case_clear_near_conflict();
+    int conflicts;
+    int passes;
+    string text;
+    conflicts = 0;
+    passes = 0;
+    text = "";
+    for (int k = -6; k <= 6; k++) begin
+      line_t line_a;
+      line_t line_b;
+      line_t line_c;
+      longint offset;
+      longint release_cycle;
+      int noops;
+      reg_write(REG_PACE, 32'h0);
+      line_a = make_line(urange(94001, 95000), urange(0, 127), urange(0, 15));
+      line_c = same_set(line_a, 95001);
+      line_b = same_set(line_a, 96001);
+      u_host.write_line(line_a, INJ_NONE, 0);
+      u_host.write_line(line_c, INJ_NONE, 0);
+      wait_host_idle(2000, "TC-P5 set-up");
+      u_media.hold_enable = 1'b1;
+      u_media.hold_line = line_a;
+      u_media.hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      u_media.hold_seen = 1'b0;
+      u_media.hold_accept_cycle = 0;
+      u_media.park_enable = 1'b1;
+      u_media.park_line = line_c;
+      u_media.park_seen = 1'b0;
+      reg_write(REG_PACE, 32'hFFFF);
+      while (!u_media.hold_seen) @(posedge core_clk_out);
+      @(negedge core_clk_out);
+      offset = u_media.cycle - u_host.cycle;
+      release_cycle = u_media.cycle + 30;
+      u_media.hold_until = release_cycle;
+      u_host.write_line(line_b, INJ_NONE, release_cycle - offset + k);
+      while (!u_media.park_seen) @(posedge core_clk_out);
+      cycles(40);
+      wait_status(ST_CONFLICT, 1'b0, 400, "TC-P5 write retried after the clear of A");
+      text = {text, $sformatf(" %0d", u_host.last_take_cycle + offset - u_media.hold_accept_cycle)};
+      u_media.park_enable = 1'b0;
+      u_media.hold_enable = 1'b0;
+      wait_host_idle(5000, "TC-P5");
+      drain("TC-P5");
+      noops = noops_of(line_b);
+      if (noops > 1) fail($sformatf("TC-P5: write of B left %0d no-op records", noops));
+      if (noops == 1) conflicts++;
+      else passes++;
+      if (!writes[newest_write(line_b)].logged) fail("TC-P5: write of B not logged");
+    end
+    note($sformatf("TC-P5: B taken at%s edges from the home write of A, %0d conflicts, %0d accepted", text, conflicts, passes));
+    if (conflicts == 0 || passes == 0) fail("TC-P5: the cases do not reach both sides of the clear");
   endtask
 
   // ==================================================================
@@ -1470,6 +1765,147 @@ module lre_tb;
     u_host.read_line(line_b, 0);
     wait_host_idle(5000, "read after the second failure");
     drain("recovery");
+
+    media_fast();
+    u_host.valid_percent = 100;
+    case_noop_at_conflict(1'b0);
+    case_noop_at_conflict(1'b1);
+    case_checkpoint_wait();
+  endtask
+
+  // TC-M3: a write of B that meets a conflict leaves a no-op record, and is logged once
+  // after the clear of A. Line C holds the set's other way with a record before A's, which
+  // is superseded, and one after it, so that the clear of A is the set's first effective
+  // clear as in the one-way model. With power_fail_after_noop set, the core is reset just
+  // after the no-op header is accepted.
+  task automatic case_noop_at_conflict(bit power_fail_after_noop);
+    line_t line_a;
+    line_t line_b;
+    line_t line_c;
+    longint start;
+    int first;
+    int id_x;
+    int id_b;
+    seq_t noop_seq;
+    int wait_cycles;
+
+    reg_write(REG_PACE, 32'h0);
+    line_c = make_line(urange(17001, 18000), urange(0, 63), urange(0, 15));
+    line_a = same_set(line_c, 18001);
+    line_b = same_set(line_c, 19001);
+    u_host.write_line(line_c, INJ_NONE, 0);
+    wait_host_idle(2000, "TC-M3 set-up");
+    cycles(10);
+    first = writes.size();
+    start_take_log();
+    start = u_host.cycle + 2;
+    u_host.write_line(line_a, INJ_NONE, start);
+    u_host.write_line(line_c, INJ_NONE, start + 4);
+    u_host.write_line(line_b, INJ_NONE, start + 8);
+    u_host.write_line(line_a, INJ_NONE, start + 9);
+    u_host.read_line(line_b, start + 10);
+
+    if (power_fail_after_noop) begin
+      wait_cycles = 0;
+      while (noops_of(line_b) == 0 && wait_cycles < 2000) begin
+        @(posedge core_clk_out);
+        wait_cycles++;
+      end
+      if (noops_of(line_b) == 0) fail("TC-M3: write of B left no no-op record");
+      check_takes("TC-M3 before a power failure", '{0, 4, 8, 9, 10});
+      noop_seq = '0;
+      foreach (records[seq]) begin
+        if (records[seq].kind == KIND_NOOP && records[seq].line == line_b && records[seq].session == session_id) noop_seq = seq;
+      end
+      power_fail(0, 0, 1'b1);
+      open_engine(log_base, $clog2(log_size), log_head_cfg, 16'h0);
+      if (!seq_before(noop_seq, expected_recovery_end)) begin
+        fail($sformatf("TC-M3: recovery ended at %h, not past the no-op record %h", expected_recovery_end, noop_seq));
+      end
+      u_host.read_line(line_a, 0);
+      u_host.read_line(line_b, 0);
+      wait_host_idle(5000, "TC-M3 reads after recovery");
+      drain("TC-M3 after recovery");
+      return;
+    end
+
+    // B's record must follow the home write of A's record x
+    id_x = -1;
+    id_b = -1;
+    wait_cycles = 0;
+    while ((id_b < 0 || !writes[id_b].logged) && wait_cycles < 5000) begin
+      @(posedge core_clk_out);
+      wait_cycles++;
+      for (int id = first; id < writes.size(); id++) begin
+        if (writes[id].line == line_a && id_x < 0) id_x = id;
+        if (writes[id].line == line_b) id_b = id;
+      end
+    end
+    if (id_b < 0 || !writes[id_b].logged) fail("TC-M3: write of B not logged");
+    else if (id_x < 0 || !writes[id_x].home_written) fail($sformatf("TC-M3: B logged as record %h before the home write of A", writes[id_b].seq));
+    wait_host_idle(5000, "TC-M3");
+    check_takes("TC-M3", '{0, 4, 8, 9, 10});
+    drain("TC-M3");
+    if (noops_of(line_b) != 1) fail($sformatf("TC-M3: write of B left %0d no-op records, expected 1", noops_of(line_b)));
+    if (noops_of(line_a) == 0) fail("TC-M3: the write of A behind the waiting write of B left no no-op record");
+  endtask
+
+  // TC-M2: a checkpoint taken past a skipped record waits for the header of the write that
+  // superseded it. The 63 records ahead of u are writes of one line G, and G and B are
+  // written again while the media is stopped, so every record up to u is skipped without
+  // media traffic and the head passes u while the header of v waits at the port.
+  task automatic case_checkpoint_wait();
+    for (int trial = 0; trial < 2; trial++) begin
+      line_t line_b;
+      line_t line_g;
+      int id_v;
+      seq_t start;
+      longint checkpoints;
+      logic [31:0] head;
+      int wait_cycles;
+
+      restart(0, 0);
+      reg_write(REG_PACE, 32'h0);
+      start = next_seq;
+      line_b = make_line(urange(20001, 21000), urange(0, 63), urange(0, 15));
+      line_g = make_line(urange(21001, 22000), urange(64, 127), urange(0, 15));
+      for (int i = 0; i < 63; i++) u_host.write_line(line_g, INJ_NONE, 0);
+      u_host.write_line(line_b, INJ_NONE, 0);
+      wait_host_idle(5000, "TC-M2 records");
+      cycles(20);
+
+      u_media.stall = 1'b1;
+      u_host.write_line(line_g, INJ_NONE, 0);
+      u_host.write_line(line_b, INJ_NONE, 0);
+      while (u_host.queue.size() > 0 || u_host.presenting) @(posedge core_clk_out);
+      cycles(10);
+      id_v = newest_write(line_b);
+      checkpoints = count_checkpoints;
+      reg_write(REG_PACE, 32'hFFFF);
+      cycles(150);
+      reg_read(REG_HEAD, head);
+      if (head != start + 64) fail($sformatf("TC-M2: HEAD %h with the media stopped, expected %h past u", head, start + 64));
+
+      u_media.burst_percent = 30;
+      u_media.stall = 1'b0;
+      wait_cycles = 0;
+      while (count_checkpoints == checkpoints && wait_cycles < 5000) begin
+        @(posedge core_clk_out);
+        wait_cycles++;
+      end
+      u_media.burst_percent = 0;
+      if (count_checkpoints == checkpoints) fail("TC-M2: no checkpoint after the head passed u");
+      else if (!writes[id_v].logged) fail("TC-M2: checkpoint accepted before the header of B=v");
+      else if (checkpoint_seq != start + 64) fail($sformatf("TC-M2: checkpoint of head %h, expected %h", checkpoint_seq, start + 64));
+
+      power_fail(0, 0, 1'b1);
+      open_engine(log_base, $clog2(log_size), log_head_cfg, 16'h0);
+      if (newest_write(line_b) != id_v) fail("TC-M2: B=v did not survive the power failure");
+      u_host.read_line(line_b, 0);
+      u_host.read_line(line_g, 0);
+      wait_host_idle(5000, "TC-M2 reads");
+    end
+    drain("TC-M2");
   endtask
 
   // ==================================================================

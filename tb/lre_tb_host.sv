@@ -56,6 +56,10 @@ module lre_tb_host
   int       last_write_id;
   bit       reset_seen;
 
+  // Edges at which requests were taken, kept while a directed case asks for them
+  bit       take_log_enable;
+  longint   take_log[$];
+
   initial begin
     fg_req_valid = 1'b0;
     fg_req_write = 1'b0;
@@ -155,6 +159,7 @@ module lre_tb_host
       end
       last_take_cycle = cycle;
       last_take_time = $realtime;
+      if (take_log_enable) take_log.push_back(cycle);
       presenting = 1'b0;
     end
 

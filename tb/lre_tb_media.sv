@@ -41,6 +41,11 @@ module lre_tb_media
   int     order = ORDER_FIFO;
   bit     stall;
 
+  // Bursts of one to burst_max cycles with ready low, each started at burst_percent
+  int     burst_percent;
+  int     burst_max = 4;
+  int     burst_left;
+
   // Holds the home write of one line until a given cycle
   bit     hold_enable;
   line_t  hold_line;
@@ -48,6 +53,11 @@ module lre_tb_media
   bit     hold_seen;
   longint hold_seen_cycle;
   longint hold_accept_cycle;
+
+  // Holds the home write of a second line for as long as park_enable is set
+  bit     park_enable;
+  line_t  park_line;
+  bit     park_seen;
 
   // Reports the first walker read of the log
   bit     watch_enable;
@@ -109,12 +119,21 @@ module lre_tb_media
   always @(negedge clk) begin
     logic ready;
     ready = chance(ready_percent) && !stall;
+    if (burst_left == 0 && burst_percent > 0 && chance(burst_percent)) burst_left = urange(1, burst_max);
+    if (burst_left > 0) begin
+      ready = 1'b0;
+      burst_left--;
+    end
     if (hold_enable && mem_cmd_valid && mem_cmd_write && mem_cmd_addr == hold_line && !in_log(mem_cmd_addr)) begin
       if (!hold_seen) begin
         hold_seen = 1'b1;
         hold_seen_cycle = cycle;
       end
       if (cycle < hold_until) ready = 1'b0;
+    end
+    if (park_enable && mem_cmd_valid && mem_cmd_write && mem_cmd_addr == park_line && !in_log(mem_cmd_addr)) begin
+      park_seen = 1'b1;
+      ready = 1'b0;
     end
     mem_cmd_ready = ready;
   end
