@@ -74,3 +74,34 @@ eqcheck: $(EQ_NETLIST)
 	  echo "report_json: report.json"; } > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
+
+# ==================================================================
+# Equivalence of two netlists
+# ==================================================================
+
+# A layout's netlist against the synthesized one. With the synthesized
+# netlist proven equal to the RTL above, the two proofs carry the RTL to
+# the layout. Registers are free, as above, and the scan outputs are
+# taken off both sides.
+EQ_GOLDEN ?= $(SYNTH_DIR)/lre_top.v
+
+.PHONY: eqcheck-netlist
+eqcheck-netlist: $(EQ_NETLIST) $(EQ_GOLDEN)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	python3 tools/eq_netlist.py $(EQ_GOLDEN) $(EQ_DIR)/in/golden.v scan_out
+	python3 tools/eq_netlist.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out
+	{ echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
+	  echo "verilog_design1_top: lre_top"; \
+	  echo "verilog_design2_top: lre_top"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_pll_a, clk_pll_b, hclk, scan_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; } > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status
