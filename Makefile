@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 
-.PHONY: all ci test bench clock-mux-bench model-test early signoff check-route check-route-case
+.PHONY: all ci test bench clock-mux-bench model-test early signoff check-route check-route-case eqcheck-routed
 
 all: test
 
@@ -65,11 +65,22 @@ check-route-case:
 	! python3 scripts/check_route.py --drc /dev/null \
 	  --scenes tests/cases/route_negative_slack.rpt --pending /dev/null
 
-ci: test synth eqcheck final util util_routed check-route check-route-case early
+# The routed netlist against the RTL
+$(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
+
+eqcheck-routed: $(PNR_DIR)/final.v
+	$(MAKE) eqcheck-netlist EQ_NETLIST=$(PNR_DIR)/final.v EQ_DIR=$(BUILD)/eqcheck_routed
+
+ci: test synth eqcheck final util util_routed check-route check-route-case eqcheck-routed early
 
 # ==================================================================
 # Whole sign-off
 # ==================================================================
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/lre
+# Every result from the sources to GDS, the command and the project's
+# own checks. The checks run whatever the command's verdict.
+signoff: synth final $(PNR_DIR)/final.gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/lre -j 4 || status=1; \
+	$(MAKE) -k checks eqcheck-routed || status=1; \
+	exit $$status

@@ -9,6 +9,10 @@ load_stage fill
 # Written before extraction, which drops the router's patches
 save_stage final
 
+# Netlist for equivalence and gate-level runs; taps and fill have no
+# function
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+
 # ------------------------------------------------------------------
 # Timing on extracted wires
 # ------------------------------------------------------------------
