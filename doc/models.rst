@@ -244,6 +244,12 @@ decided. The model holds with a reserve of six, that is, with
 ``fg_req_ready`` low while three requests wait. A ready register loaded
 from the count before the edge would need a reserve of seven.
 
+The design takes neither reserve. It counts every undecided request
+against the eight slots and also stops while four requests wait, as the
+log replay engine specification states in section 4.3, so the queue
+cannot overflow whatever the decisions turn out to be. The pipeline
+model's fixed reserve is an abstraction of that rule.
+
 5.2 Decisions taken in the models
 ---------------------------------
 
