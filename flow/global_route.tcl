@@ -29,8 +29,11 @@ global_route -congestion_iterations 100 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_scenes $build_dir/global_route_scenes_before.rpt
 
+# scan_en's tree is under case analysis and is repaired only with
+# -case_ports; the margins keep its slew within limit after extraction,
+# where r05 had three enable pins 1% over
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 5
 # Hold read 9 ps better here than on extracted wires at FF, so the
 # margin covers that gap

@@ -13,6 +13,14 @@ global_placement -incremental -timing_driven -routability_driven -density 0.70
 # limit: the fanout limit and -case_ports give it a buffer tree
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# The port buffering above leaves out clock inputs. The PLL and scan
+# clocks enter mux cells straight from their pins, so each gets a buffer
+# at the port; the mux path's budget in the specification holds it.
+foreach port {clk_pll_a clk_pll_b scan_clk} {
+  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell BUFx4f_ASAP7_75t_SL \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 detailed_placement
