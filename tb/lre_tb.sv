@@ -237,9 +237,11 @@ module lre_tb;
     core_reset_seen = !core_rst_n;
   end
 
+  // scan_out is 0 in the RTL and carries the chains once the layout
+  // inserts scan, so the same bench cannot judge it on both; the scan
+  // shift check covers the chains
   always @(posedge hclk) begin
     if (!hresetn && fabric_reset_seen && ahb_hreadyout !== 1'b0) fail("ahb_hreadyout is not low in fabric reset");
-    if (scan_out !== 16'h0) fail("scan_out is not zero");
     fabric_reset_seen = !hresetn;
   end
 
