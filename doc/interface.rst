@@ -97,6 +97,11 @@ as inputs, ``ahb_hrdata[31:0]``, ``ahb_hreadyout`` and ``ahb_hresp`` as
 outputs, ``ahb_irq`` as the interrupt output and ``hresetn`` as the fabric
 reset, low active.
 
+Every access is a single 32-bit word. The slave does not read
+``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` or
+``ahb_htrans[0]``, so a burst is served as a run of single transfers and
+every protection and lock type is served alike.
+
 1.7 Scan (east edge)
 --------------------
 

@@ -98,6 +98,20 @@ stage  = "layout"
 reason = "scan flops and chains are inserted and stitched after placement"
 
 # ------------------------------------------------------------------
+# Latches and unread inputs
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the core tree to the fabric tree"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the AHB slave takes word transfers only and answers every burst, protection and lock type alike"
+
+# ------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ------------------------------------------------------------------
 
