@@ -682,6 +682,25 @@ is at most 2% of the supply on each rail at the full-rate workload, with
 block is one flat level, so the whole 2% is its own, and the chip's grid
 above the straps is not part of this budget.
 
+The straps are listed in the table below. Each pitch holds one VDD and
+one VSS strap. A grid at twice these pitches above M4 read 3.6% of drop
+in the flow's static analysis, at the cells beside the register file
+rows, so the pitches were halved.
+
+=======  ==========  ==========  ==========
+Layer    Direction   Width (um)  Pitch (um)
+=======  ==========  ==========  ==========
+M1, M2   rails       0.018       0.54
+M5       vertical    0.12        2.7
+M6       horizontal  0.16        2.7
+M7       vertical    0.544       5.4
+M8       horizontal  1.6         10.8
+M9       vertical    1.6         10.8
+=======  ==========  ==========  ==========
+
+Over each macro a grid of its own lays M5 straps at 2.7 um across the
+M4 supply pins and joins them to the M6 straps above.
+
 12 Clock tree and timing budget
 ===============================
 

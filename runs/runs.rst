@@ -23,6 +23,12 @@ r03  working tree  detailed route           n/a             n/a       n/a       
 r04  a025db4       clock tree and repair    +8.5            0         +5.2       n/a       n/a  n/a            n/a
 r04  a025db4       global route             +26.2           0         -4.4       0         n/a  n/a            n/a
 r04  a025db4       routed, fill, extracted  +31.0           0         -4.1       0         0    96,666         62.30%
+r05  a025db4       clock tree and repair    +3.2            0         +6.5       n/a       n/a  n/a            n/a
+r05  a025db4       global route             +9.6            0         +6.3       0         n/a  n/a            n/a
+r05  a025db4       routed, fill, extracted  +13.2           0         +12.2      0         0    96,910         62.45%
+r06  a025db4       clock tree and repair    +5.7            0         +5.0       n/a       n/a  n/a            n/a
+r06  a025db4       global route             +11.7           0         +12.8      0         n/a  n/a            n/a
+r06  a025db4       routed, fill, extracted  +27.7           0         +8.2       0         0    96,439         62.28%
 ===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
 
 The layout of r03 was made from a copy of a netlist synthesized from the
@@ -32,3 +38,8 @@ was not reported before the run was stopped. Run r04 took the netlist of
 r02 through the committed flow to the filled and extracted layout. From
 r04 on, cells are counted without taps, fill and decap, as sign-off
 counts placed cells.
+
+Runs r05 and r06 took the same netlist as r04. Run r05 has the denser
+grid and the hold ECO stage, and its whole sign-off run is in its
+record. Run r06 adds buffers at the three clock ports and repair of the
+scan enable tree after global routing, and is the layout of record.
