@@ -29,8 +29,9 @@ GDS_CELLS   := $(foreach flavor,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_2
 # The kit's SRAM macros have no layout and stay empty cells in the GDS
 GDS_ALLOW_EMPTY ?= ^fake
 
-# Frozen outline: the synthesized cell area (um2) that sizes the core
-FLOORPLAN_CELL_AREA ?=
+# Frozen outline: the synthesized cell area (um2) that sized the core of
+# run r06 (die 273.888 x 172.8 um), so that later RTL changes keep it
+FLOORPLAN_CELL_AREA ?= 12405.0
 
 PNR_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SDC_DIR=$(PNR_SDC_DIR) \
           PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) -exit
