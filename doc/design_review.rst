@@ -93,12 +93,14 @@ by their ``+test=`` argument.
      - The clock mux budget of 60 ps was infeasible.
      - serious
      - 130 ps for the mux path and 240 ps for trunk and tree (12.1).
-     - trial clock tree at placement; routed sign-off runs
+     - trial clock tree at placement; clock tree check on the extracted
+       layout of run r06 (360.5 ps, skew 32.1 ps)
    * - R12
      - The outline was sized from synthesized area.
      - serious
      - Core sized for routed area, utilization script on every run (11.1).
-     - utilization check at placement and routing
+     - utilization check at placement and routing; outline frozen from
+       run r06 at 62.28% routed
    * - R13
      - The stage budget used a fast-corner clock-to-output.
      - minor
