@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.tcl: hold repair on the routed database
+# eco.tcl: hold and slew repair on the routed database
 # ------------------------------------------------------------------
 
 set stage_corners {slow fast}
@@ -29,10 +29,15 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before repair" $worst
 set hold_margin 3
 
 # ------------------------------------------------------------------
-# Hold repair with the routed cells held in place
+# Repair with the routed cells held in place
 # ------------------------------------------------------------------
 
-proc repair_routed_hold {hold_margin} {
+# Slew and load are repaired on the extracted wires with a 5% margin,
+# the scan enable tree included: its pins passed the limit at global
+# route and ended 0.2% over it after extraction in r06. Setup is left to
+# the stages before routing, since a buffer that setup repair takes out
+# would change nets that this script cannot find.
+proc repair_routed {hold_margin worst_hold} {
   set block [ord::get_db_block]
   set placed_before [dict create]
   foreach inst [$block getInsts] {
@@ -42,10 +47,20 @@ proc repair_routed_hold {hold_margin} {
     }
   }
 
-  # Setup is left to the stages before routing: a buffer that setup
-  # repair takes out would change nets that this script cannot find
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  if {$worst_hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  }
+
+  # The timer gives a net held by case analysis no slew, so scan_en is
+  # set free in every mode for the electrical repair, as sign-off
+  # judges it
+  foreach mode $::modes {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode [lindex $::modes 0]
+  repair_design -slew_margin 5 -cap_margin 5 -case_ports
   detailed_placement
 
   # New and resized cells lose the wires on every net they touch, so that
@@ -77,6 +92,9 @@ proc repair_routed_hold {hold_margin} {
   }
   puts "eco: $changed cells added or resized, [dict size $touched_nets] nets rerouted"
   global_route -end_incremental
+  if {$changed == 0} {
+    return
+  }
 
   # Routing of the touched nets
   set pin_strips [block_pin_strips]
@@ -90,16 +108,11 @@ proc repair_routed_hold {hold_margin} {
   free_pin_strips $pin_strips
 
   lassign [count_routing_faults $drc_file] violations faults
-  save_stage eco
-
   if {$violations > 0 || $faults > 0} {
+    save_stage eco
     error "the ECO's routing left $violations violations and $faults wiring faults, see $drc_file"
   }
 }
 
-if {$worst_hold >= $hold_margin} {
-  puts "eco: nothing to repair"
-  save_stage eco
-} else {
-  repair_routed_hold $hold_margin
-}
+repair_routed $hold_margin $worst_hold
+save_stage eco
