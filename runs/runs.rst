@@ -29,6 +29,7 @@ r05  a025db4       routed, fill, extracted  +13.2           0         +12.2     
 r06  a025db4       clock tree and repair    +5.7            0         +5.0       n/a       n/a  n/a            n/a
 r06  a025db4       global route             +11.7           0         +12.8      0         n/a  n/a            n/a
 r06  a025db4       routed, fill, extracted  +27.7           0         +8.2       0         0    96,439         62.28%
+r07  a025db4       ECO on r06's route       +27.7           0         +8.2       0         0    96,443         62.28%
 ===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
 
 The layout of r03 was made from a copy of a netlist synthesized from the
@@ -42,4 +43,6 @@ counts placed cells.
 Runs r05 and r06 took the same netlist as r04. Run r05 has the denser
 grid and the hold ECO stage, and its whole sign-off run is in its
 record. Run r06 adds buffers at the three clock ports and repair of the
-scan enable tree after global routing, and is the layout of record.
+scan enable tree after global routing, and its whole sign-off run is in
+its record. Run r07 is the ECO stage's slew repair on r06's routed
+database, the layout that the committed flow now gives.
