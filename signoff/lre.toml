@@ -5,6 +5,10 @@
 include = "signoff/lre.limits.toml"
 design  = "design.json"
 
+# The timing audit of one mode and corner took over 60 minutes at this
+# size, which the default time-out cut off
+patience = 6
+
 # The layout's folder; another run's is judged with -D layout=FOLDER
 [vars]
 layout = "build/pnr"
