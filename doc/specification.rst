@@ -754,3 +754,43 @@ check byte of word ``64'h0123456789ABCDEF``          ``8'h42``
 check byte of word ``64'hFFFFFFFFFFFFFFFF``          ``8'hD8``
 check byte of word ``64'h1`` (column ``H[0]``)       ``8'h07``
 ===================================================  ===============
+
+14 Size
+=======
+
+The requirements plan about 85,000 placed cells and call it an
+estimate. With ``NUM_SLICES`` = 8 the synthesized netlist has 84,424
+cells and the routed design of run r06 has 96,439 placed cells, so the
+planned size is corrected to that measured figure. The table below
+splits both counts by unit, as ``scripts/count_cells.py`` gives them.
+A logic cell is counted in the unit whose registers, macros or output
+ports it feeds, and in the shared row when it feeds more than one unit.
+Clock buffers are counted apart.
+
+================  ========  ===========  ==========  ================
+Unit              Planned   Synthesized  Placed      Registers
+================  ========  ===========  ==========  ================
+Slices (8)        26,500    22,244       24,716      5,192
+Walker, replay    12,000    20,943       23,339      4,359
+Intake            7,000     19,147       21,198      4,597
+Egress            5,000     18,740       21,218      5,056
+Registers         2,500     1,595        1,880       380
+Clocking, resets  200       46           70          22
+Shared, ports     none      1,709        3,569       0
+Clock network     none      none         449         0
+Total             53,200    84,424       96,439      19,606
+================  ========  ===========  ==========  ================
+
+The planned column gives the plan's estimates with its 16 slices halved.
+The intake and egress are about three times their first estimate,
+because every macro is assigned to the table, the walk queue or the line
+buffer, so the data that one beat a cycle needs on each port is held in
+flip-flops. The intake's eight request slots hold 2,048 data bits with
+their ECC, and its read-return stages another 512. The egress's
+eight-entry command queue holds 2,048 data bits with ECC and CRC, and
+its skid and read-return stages another 768. The walker and replay add
+the recovery walk and checkpoint logic and the CRC-32C and SEC-DED
+re-encode trees. The placed count adds the scan swap, the clock tree,
+timing repair and hold buffers, about 14% over the synthesized count.
+The locked cell ceiling is twice the plan's estimate, since synthesis
+settings alone move a count by half.
