@@ -5,9 +5,11 @@
 include = "signoff/lre.limits.toml"
 design  = "design.json"
 
-# The timing audit of one mode and corner took over 60 minutes at this
-# size, which the default time-out cut off
-patience = 6
+# The timing audit of full at SS on run r06 traced the paths of each
+# data port alone, twice, at about 1.3 s a port. It had done 2,400 of
+# about 2,700 such searches when the 60-minute time-out cut it off, so
+# it takes about 66 minutes alone and more on a busy machine.
+patience = 3
 
 # The layout's folder; another run's is judged with -D layout=FOLDER
 [vars]
