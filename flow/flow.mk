@@ -230,3 +230,30 @@ $(HANDOFF_DIR)/lre_top_$(1)_$(2).lib: $(HANDOFF_DIR)/lre_top_$(2).spef flow/hand
 endef
 
 $(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# ------------------------------------------------------------------
+# XOR and XNOR arcs
+# ------------------------------------------------------------------
+
+# The final database is read as it stands and never rebuilt here. The
+# case holds one XOR cell whose fast view lacks its B to Y groups, and
+# the check must fail on it and name that miss.
+ARCS_REPORT   ?= $(PNR_DIR)/arcs.rpt
+ARCS_CASE_DIR ?= $(BUILD)/arcs_case
+ARCS_CASE      = ARCS_NETLIST=tests/cases/xor_arc.v ARCS_TOP=xor_arc \
+                 ARCS_LIBERTY_SLOW=tests/cases/xor_arc_slow.lib ARCS_LIBERTY_FAST=tests/cases/xor_arc_fast.lib \
+                 ARCS_REPORT=$(ARCS_CASE_DIR)/arcs.rpt
+
+.PHONY: check-arcs check-arcs-case
+
+check-arcs:
+	@mkdir -p $(dir $(ARCS_REPORT))
+	ARCS_REPORT=$(ARCS_REPORT) $(PNR_RUN) flow/report_arcs.tcl > $(ARCS_REPORT:.rpt=.log) 2>&1 \
+	  || { tail -n 30 $(ARCS_REPORT:.rpt=.log); exit 1; }
+
+check-arcs-case:
+	@mkdir -p $(ARCS_CASE_DIR)
+	@if $(ARCS_CASE) $(PNR_CMD) -exit flow/report_arcs.tcl > $(ARCS_CASE_DIR)/arcs.log 2>&1; then \
+	  echo "check-arcs-case: the check passed a cell without B to Y groups"; exit 1; \
+	fi
+	grep -q '^miss .*XOR2_CASE B -> Y when A: no fast group' $(ARCS_CASE_DIR)/arcs.rpt
