@@ -24,9 +24,131 @@ foreach scene [get_scenes] {
 }
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before repair" $worst_setup $worst_hold]
 
-# Sign-off read hold within a picosecond or two of this extraction, so
-# a small margin is kept in hand
-set hold_margin 3
+# Sign-off reads hold about 2 ps below this extraction, and flat timing
+# of the chip reads a block's hold 4 to 6 ps worse than the block alone,
+# so 12 ps is kept in hand for the top
+set hold_margin 12
+
+# ------------------------------------------------------------------
+# Forwarded clock tap
+# ------------------------------------------------------------------
+
+# The neighbours clock their port registers from core_clk_out, and the
+# port budgets count from the mean clock arrival at the engine's own
+# port registers. The port buffer of core_clk_out is therefore moved to
+# the core tree net whose arrival brings the pin nearest that mean, at
+# SS and full rate on the extracted wires. Only drivers within
+# tap_reach um of the buffer are taken, and their wire to it is
+# estimated at tap_wire_delay ps an um.
+set tap_reach      60.0
+set tap_wire_delay 0.1
+set tap_buffer     BUFx4f_ASAP7_75t_SL
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc port_register_clock_pins {} {
+  set inputs  [get_ports -filter {direction == input} {fg_* mem_*}]
+  set outputs [get_ports -filter {direction == output} {fg_* mem_*}]
+  set found [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $clock_pin is_register_clock]} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "no port registers found"
+  }
+  return [dict values $found]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[[ord::get_db_block] getTech] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Returns the nets whose pins changed
+proc tap_forwarded_clock {} {
+  set block [ord::get_db_block]
+  set_mode full
+  set port_net [[$block findBTerm core_clk_out] getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    error "core_clk_out has no driving cell"
+  }
+  # The port's 10 fF load is given a clock buffer of the tree's kind
+  if {[[$buffer getMaster] getName] ne $::tap_buffer} {
+    $buffer swapMaster [[ord::get_db] findMaster $::tap_buffer]
+    $buffer setPlacementStatus PLACED
+  }
+  set buffer_input [$buffer findITerm A]
+  set old_net [$buffer_input getNet]
+  set buffer_pin [get_pins [$buffer getName]/A]
+  set port_arrival [get_property [get_ports core_clk_out] arrival_max_rise]
+  set input_arrival [get_property $buffer_pin arrival_max_rise]
+  set target [mean_arrival [port_register_clock_pins]]
+  puts [format "eco: core_clk_out at %.1f ps, port registers' mean %.1f ps, tapped from %s" \
+    $port_arrival $target [$old_net getName]]
+
+  # Core tree nets behind the mux output
+  set root [[[$block findInst u_clk_mux.u_core_test_mux.u_mux] findITerm Y] getNet]
+  set pending [list $root]
+  set best ""
+  set best_error [expr {abs($port_arrival - $target)}]
+  lassign [inst_centre $buffer] buffer_x buffer_y
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $inst eq $buffer} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend pending $output
+      if {[regexp {^INV} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [inst_centre $inst] x y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$distance > $::tap_reach} {
+        continue
+      }
+      set estimate [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+                          + $distance * $::tap_wire_delay + $port_arrival - $input_arrival}]
+      if {abs($estimate - $target) < $best_error} {
+        set best $output
+        set best_error [expr {abs($estimate - $target)}]
+      }
+    }
+  }
+  if {$best eq "" || $best eq $old_net} {
+    puts "eco: core_clk_out keeps its tap"
+    return {}
+  }
+  $buffer_input disconnect
+  $buffer_input connect $best
+  puts [format "eco: core_clk_out tapped from %s, about %.1f ps from the mean" [$best getName] $best_error]
+  return [list $old_net $best]
+}
 
 # ------------------------------------------------------------------
 # Repair with the routed cells held in place
@@ -48,6 +170,7 @@ proc repair_routed {hold_margin worst_hold} {
   }
 
   global_route -start_incremental
+  set tapped [tap_forwarded_clock]
   if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
   }
@@ -84,6 +207,10 @@ proc repair_routed {hold_margin worst_hold} {
       }
     }
   }
+  foreach net $tapped {
+    dict set touched_nets [$net getName] $net
+  }
+  incr changed [expr {[llength $tapped] > 0}]
   dict for {name net} $touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
