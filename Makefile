@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
+include tb/walker_property.mk
 
 .PHONY: all ci test bench clock-mux-bench model-test early signoff check-route check-route-case eqcheck-routed
 
@@ -45,7 +46,7 @@ clock-mux-bench:
 model-test:
 	python3 -m unittest discover -s model
 
-test: model-test clock-mux-bench bench
+test: model-test clock-mux-bench bench walker-property walker-property-case
 
 # ==================================================================
 # Layout checks for every landing

@@ -103,6 +103,23 @@ must be low. ``core_clk_out`` must show no high or low phase shorter than
 ``test_mode`` touches. The AHB master checks the two-cycle
 ERROR response. A watchdog ends a run that stops making progress.
 
+2.5 Walker property
+-------------------
+
+One check reaches inside the design and is kept out of the port-level
+testbench, so that the netlist and mutant runs, which have no walker
+module, build without it. ``tb/lre_walker_check.sv`` is bound into
+``lre_walker`` and asserts that every superseded lookup with a newer
+entry names an entry below the tail. This is why the walker's
+``entry_before_tail`` compare always reads 1 where it is used, and why
+a mutant that holds the compare at 1 changes no output. ``make
+walker-property`` runs every run of section 3 with the check bound and
+prints how often each run evaluated it. ``make walker-property-case``
+runs one case against a copy of the intake whose lookup results name an
+entry one number too new, and passes only if the check fails there. No
+run yet places a record and the tail on opposite sides of the 32-bit
+wrap, and the ``registers`` run never evaluates the check.
+
 3 Runs
 ======
 
