@@ -40,7 +40,11 @@ clock-mux-bench:
 	  grep -qx "BENCH PASS" $(CLOCK_MUX_DIR)/seed$$seed.log && ! grep -q "BENCH FAIL" $(CLOCK_MUX_DIR)/seed$$seed.log \
 	    || { echo "clock mux bench failed at seed $$seed"; tail -5 $(CLOCK_MUX_DIR)/seed$$seed.log; exit 1; }; \
 	done
-	@echo "clock mux bench: 4 seeds pass"
+	$(CLOCK_MUX_DIR)/obj/Vlre_clk_mux_tb +verilator+quiet +coincident > $(CLOCK_MUX_DIR)/coincident.log 2>&1 \
+	  || { echo "clock mux bench exited with an error in the reversal sweep"; exit 1; }
+	grep -qx "BENCH PASS" $(CLOCK_MUX_DIR)/coincident.log && ! grep -q "BENCH FAIL" $(CLOCK_MUX_DIR)/coincident.log \
+	  || { echo "clock mux bench failed in the reversal sweep"; tail -5 $(CLOCK_MUX_DIR)/coincident.log; exit 1; }
+	@echo "clock mux bench: 4 seeds and the reversal sweep pass"
 
 # Reference model
 model-test:

@@ -522,8 +522,23 @@ synchronized ``rate_sel`` selects the other clock. The other domain opens
 its gate only on seeing that enable fall, whatever ``rate_sel`` is by
 then. A change of ``rate_sel`` is therefore acted on only after the
 previous hand-over has completed, and a reversal during a hand-over
-completes it and then hands the token back. After ``clk_rst_n`` PLL A
-holds the token.
+completes it and then hands the token back. An enable, once set, stays
+set for two cycles of its own clock, so that the other domain samples it
+high at least once even when ``rate_sel`` has already reversed. A pulse
+of one PLL A cycle (833 ps) could otherwise fall between two PLL B edges
+(1250 ps apart), and both gates would then wait for each other.
+
+While ``clk_rst_n`` is low the B enable is cleared and the A gate opens
+once it sees the B gate closed, so the core clock runs through the reset
+and PLL A holds the token after it. The A domain ignores its copy of the
+B enable for three PLL A cycles after the reset falls, because a copy
+taken just before the reset can still show the B gate closed when B has
+only just opened. By then the cleared B gate has closed at its next
+falling edge.
+
+A hand-over without a reversal ends within about 9 ns of the change of
+``rate_sel``, and one with a reversal returns the clock within about
+16 ns. The clock mux testbench measured at most 10.6 ns.
 
 No high or low phase of the core clock is shorter than half the
 full-rate period, 416.65 ps, which the requirements round to 417 ps.

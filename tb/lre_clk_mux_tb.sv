@@ -13,11 +13,6 @@ module lre_clk_mux_tb;
   // Settings
   // ==================================================================
 
-  localparam int      PERIOD_A_TENTHS = 8333;
-  localparam int      PERIOD_B_TENTHS = 12500;
-  localparam realtime HIGH_A          = 416.7;
-  localparam realtime LOW_A           = 416.6;
-  localparam realtime HALF_B          = 625.0;
   localparam realtime HALF_HCLK       = 1250.0;
   localparam realtime HALF_SCAN       = 5000.0;
   localparam int      SWITCHES        = 300;
@@ -27,6 +22,18 @@ module lre_clk_mux_tb;
   // Half the full-rate period is 416.65 ps. On the 0.1 ps grid PLL A
   // itself has a 416.6 ps low phase, so the limit is held at 416.6 ps.
   localparam int      MIN_PHASE_TENTHS = 4166;
+
+  // With +coincident the PLL clocks run at exactly 3 to 2, 0.1 ps slower
+  // than nominal, with rising edges that meet every 2500.2 ps. A gate
+  // enable that rises at such an edge is first sampled by the other
+  // domain a full cycle later, which the reversal sweep relies on.
+  bit      coincident;
+  int      period_a_tenths;
+  int      period_b_tenths;
+  realtime high_a;
+  realtime low_a;
+  realtime high_b;
+  realtime low_b;
 
   // ==================================================================
   // Device under test
@@ -185,7 +192,7 @@ module lre_clk_mux_tb;
   task automatic check_settled(input string context_name);
     int expected;
     int period_tenths;
-    expected = rate_sel ? PERIOD_B_TENTHS : PERIOD_A_TENTHS;
+    expected = rate_sel ? period_b_tenths : period_a_tenths;
     period_tenths = int'((last_rise - previous_rise) * 10.0);
     if (open_a !== !rate_sel || open_b !== rate_sel) begin
       fail($sformatf("%s: gate A %b, gate B %b with rate_sel %b", context_name, open_a, open_b, rate_sel));
@@ -222,13 +229,37 @@ module lre_clk_mux_tb;
     if (open_a !== 1'b1 || open_b !== 1'b0) begin
       fail("PLL A does not hold the token in reset");
     end
-    if (int'((last_rise - previous_rise) * 10.0) != PERIOD_A_TENTHS) begin
+    if (int'((last_rise - previous_rise) * 10.0) != period_a_tenths) begin
       fail("core clock is not PLL A in reset");
     end
     #(random_delay(0.0, 1250.0));
     clk_rst_n = 1'b1;
     handover_open = rate_sel;
     switch_time = $realtime;
+  endtask
+
+  // Reversals at coincident edges
+  // From B holding the token, rate_sel selects A at an offset from a
+  // coincident edge and returns to B after a delay, over a grid of both.
+  // Each reversal must end with B alone driving the core clock.
+  task automatic sweep_reversals();
+    realtime common;
+    realtime next_edge;
+    common = 3.0 * (high_a + low_a);
+    switch_rate();
+    #(60000.0);
+    check_settled("before the reversal sweep");
+    for (int offset = 0; offset < 25; offset++) begin
+      for (int delay = 0; delay < 16; delay++) begin
+        next_edge = common * real'($ceil($realtime / common));
+        #(next_edge - $realtime + 100.0 * real'(offset));
+        switch_rate();
+        #(500.0 + 500.0 * real'(delay));
+        switch_rate();
+        #(30000.0);
+        check_settled("after a reversal at coincident edges");
+      end
+    end
   endtask
 
   initial begin
@@ -243,26 +274,42 @@ module lre_clk_mux_tb;
     if (random_state == 0) begin
       random_state = 1;
     end
-    phase_a = random_delay(0.0, 833.3);
-    phase_b = random_delay(0.0, 1250.0);
+    coincident = $test$plusargs("coincident");
+    if (coincident) begin
+      high_a = 416.7;
+      low_a  = 416.7;
+      high_b = 625.1;
+      low_b  = 625.0;
+      phase_a = 0.0;
+      phase_b = 0.0;
+    end else begin
+      high_a = 416.7;
+      low_a  = 416.6;
+      high_b = 625.0;
+      low_b  = 625.0;
+      phase_a = random_delay(0.0, 833.3);
+      phase_b = random_delay(0.0, 1250.0);
+    end
+    period_a_tenths = int'((high_a + low_a) * 10.0);
+    period_b_tenths = int'((high_b + low_b) * 10.0);
 
     fork
       begin
         #(phase_a);
         forever begin
           clk_pll_a = 1'b1;
-          #(HIGH_A);
+          #(high_a);
           clk_pll_a = 1'b0;
-          #(LOW_A);
+          #(low_a);
         end
       end
       begin
         #(phase_b);
         forever begin
           clk_pll_b = 1'b1;
-          #(HALF_B);
+          #(high_b);
           clk_pll_b = 1'b0;
-          #(HALF_B);
+          #(low_b);
         end
       end
       forever begin
@@ -285,7 +332,10 @@ module lre_clk_mux_tb;
     check_settled("after power-on reset");
 
     // Switches at random phases, about four in ten within a hand-over
-    while (switch_count < SWITCHES) begin
+    if (coincident) begin
+      sweep_reversals();
+    end
+    while (!coincident && switch_count < SWITCHES) begin
       choice = int'(random_below(100));
       if (choice < 3) begin
         pulse_clock_reset();
@@ -305,8 +355,11 @@ module lre_clk_mux_tb;
     // Test mode takes scan_clk for both clocks
     monitor_on = 1'b0;
     test_mode = 1'b1;
+    // Each sample is taken inside a scan_clk phase, so that no edge races it
     repeat (20) begin
       #(random_delay(100.0, 20000.0));
+      @(scan_clk);
+      #(random_delay(100.0, 4900.0));
       if (clk_core !== scan_clk || clk_fabric !== scan_clk) begin
         fail("test mode does not select scan_clk");
       end
