@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 include tb/walker_property.mk
+include scripts/rate_switch.mk
 
 .PHONY: all ci test bench clock-mux-bench model-test early signoff check-route check-route-case eqcheck-routed
 
@@ -51,6 +52,10 @@ model-test:
 	python3 -m unittest discover -s model
 
 test: model-test clock-mux-bench bench walker-property walker-property-case
+
+# Checks of the routed netlist and database beside those of checks.mk
+checks: check-rate-switch check-arcs
+check-cases: check-rate-switch-case check-arcs-case walker-property-case
 
 # ==================================================================
 # Layout checks for every landing

@@ -144,11 +144,11 @@ check-scan-case: $(CHECKS)/kit_cells.v
 # Four-state reset check
 # ==================================================================
 
-# The synthesized netlist once it exists, else the RTL
-XRESET_NETLIST ?= $(wildcard $(BUILD)/synth/lre_top.v)
+# The routed netlist of the layout being judged. Without it the check
+# cannot run, and no other netlist stands in.
+XRESET_NETLIST ?= $(PNR_DIR)/final.v
 CHECK_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-XRESET_FILES    = $(if $(XRESET_NETLIST),$(CHECKS)/kit_cells.v $(GATE_MODELS) $(SRAM_MODELS) $(XRESET_NETLIST),\
-                    $(CHECK_RTL) $(RTL_MODELS) $(SRAM_MODELS))
+XRESET_FILES    = $(CHECKS)/kit_cells.v $(GATE_MODELS) $(SRAM_MODELS) $(XRESET_NETLIST)
 
 # $(call xreset,FILES,NAME,PLUSARGS)
 xreset = printf '%s\n' $(1) tb/lre_xreset_tb.sv > $(CHECKS)/$(2)_files.f; \
@@ -161,10 +161,11 @@ xreset = printf '%s\n' $(1) tb/lre_xreset_tb.sv > $(CHECKS)/$(2)_files.f; \
 
 # Once at each rate
 check-xreset: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
-	@echo "check_xreset: $(if $(XRESET_NETLIST),netlist $(XRESET_NETLIST),RTL)"
+	@test -s "$(XRESET_NETLIST)" || { echo "check_xreset: no netlist $(XRESET_NETLIST)"; exit 2; }
+	@echo "check_xreset: netlist $(XRESET_NETLIST)"
 	@status=0; for rate in full derated; do \
 	  echo "check_xreset: $$rate rate"; \
-	  $(call xreset,$(XRESET_FILES),xreset_$$rate,$$([ $$rate = full ] || echo +derated)); \
+	  $(call xreset,$(XRESET_FILES),xreset_$${rate},$$([ $$rate = full ] || echo +derated)); \
 	  [ $$rc -eq 0 ] || status=$$rc; \
 	done; exit $$status
 

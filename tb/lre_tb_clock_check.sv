@@ -6,7 +6,9 @@
 
 module lre_tb_clock_check
   import lre_tb_pkg::*;
-(
+#(
+  parameter string NAME = "core_clk_out"
+) (
   input  logic clk,
   input  logic clk_rst_n,
   input  logic test_mode
@@ -46,7 +48,7 @@ module lre_tb_clock_check
       phase = pending_end - pending_start;
       if (phase < shortest) shortest = phase;
       if (phase < min_phase_ns) begin
-        fail($sformatf("core_clk_out %s phase of %0.1f ps from %0.3f ns", pending_high ? "high" : "low", phase * 1000.0,
+        fail($sformatf("%s %s phase of %0.1f ps from %0.3f ns", NAME, pending_high ? "high" : "low", phase * 1000.0,
                        pending_start));
       end
     end
