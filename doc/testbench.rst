@@ -28,9 +28,24 @@ File                         Contents
 ``lre_tb_media.sv``          media model with backpressure and reordered returns
 ``lre_tb_ahb.sv``            AHB-Lite master with pipelined transfers
 ``lre_tb_port_check.sv``     valid and payload hold checker
-``lre_tb_clock_check.sv``    phase monitor of the forwarded core clock
+``lre_tb_clock_check.sv``    phase monitor of a clock, by default ``core_clk_out``
 ``lre_tb.sv``                clocks, resets, engine, tests and watchdog
 ===========================  ======================================================
+
+Five more files serve the project's own checks and are not part of the
+sign-off testbench.
+
+================================  =================================================
+File                              Contents
+================================  =================================================
+``lre_clk_mux_tb.sv``             clock mux alone at 0.1 ps, random switching and
+                                  the reversal sweep at coincident edges
+``lre_netlist_rate_tb.sv``        ``lre_tb`` on the routed netlist, with phase
+                                  monitors on the mux cells' outputs
+``lre_netlist_clk_mux_tb.sv``     clock mux stimulus on the whole routed netlist
+``lre_tb_handover_check.sv``      counts switches and reversals within a hand-over
+``lre_walker_check.sv``           walker property, bound into ``lre_walker``
+================================  =================================================
 
 2 Models and checks
 ===================
