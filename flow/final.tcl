@@ -40,7 +40,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The macros' typical view would set the supply at 0.7 V
 set_scene full_slow
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.63 : 0.0}]
+}
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -error_file $build_dir/final_grid_$net.rpt \
     -voltage_file $build_dir/final_ir_$net.csv
