@@ -38,10 +38,9 @@ set hold_margin 12
 # port registers. The port buffer of core_clk_out is therefore moved to
 # the core tree net whose arrival brings the pin nearest that mean, at
 # SS and full rate on the extracted wires. Only drivers within
-# tap_reach um of the buffer are taken, and their wire to it is
-# estimated at tap_wire_delay ps an um.
-set tap_reach      60.0
-set tap_wire_delay 0.1
+# tap_reach um of the buffer are taken, and their wire to it is priced
+# per um as the present tap's wire is.
+set tap_reach      100.0
 set tap_buffer     BUFx4f_ASAP7_75t_SL
 
 proc mean_arrival {pins} {
@@ -103,6 +102,16 @@ proc tap_forwarded_clock {} {
   set port_arrival [get_property [get_ports core_clk_out] arrival_max_rise]
   set input_arrival [get_property $buffer_pin arrival_max_rise]
   set target [mean_arrival [port_register_clock_pins]]
+  lassign [inst_centre $buffer] buffer_x buffer_y
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old_driver [$iterm getInst]
+    }
+  }
+  lassign [inst_centre $old_driver] x y
+  set old_distance [expr {max(abs($x - $buffer_x) + abs($y - $buffer_y), 1.0)}]
+  set old_wire [expr {$input_arrival - [get_property [get_pins [$old_driver getName]/Y] arrival_max_rise]}]
+  set wire_delay [expr {max($old_wire / $old_distance, 0.05)}]
   puts [format "eco: core_clk_out at %.1f ps, port registers' mean %.1f ps, tapped from %s" \
     $port_arrival $target [$old_net getName]]
 
@@ -111,7 +120,6 @@ proc tap_forwarded_clock {} {
   set pending [list $root]
   set best ""
   set best_error [expr {abs($port_arrival - $target)}]
-  lassign [inst_centre $buffer] buffer_x buffer_y
   while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
@@ -133,7 +141,7 @@ proc tap_forwarded_clock {} {
         continue
       }
       set estimate [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
-                          + $distance * $::tap_wire_delay + $port_arrival - $input_arrival}]
+                          + $distance * $wire_delay + $port_arrival - $input_arrival}]
       if {abs($estimate - $target) < $best_error} {
         set best $output
         set best_error [expr {abs($estimate - $target)}]
@@ -146,7 +154,8 @@ proc tap_forwarded_clock {} {
   }
   $buffer_input disconnect
   $buffer_input connect $best
-  puts [format "eco: core_clk_out tapped from %s, about %.1f ps from the mean" [$best getName] $best_error]
+  puts [format "eco: core_clk_out tapped from %s, about %.1f ps from the mean, wires at %.3f ps an um" \
+    [$best getName] $best_error $wire_delay]
   return [list $old_net $best]
 }
 
