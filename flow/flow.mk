@@ -165,6 +165,58 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/pictures.tcl
 
 pictures: $(PNR_DIR)/power.png $(PNR_DIR)/place.png $(PNR_DIR)/cts.png $(PNR_DIR)/final.png
 
+# Hand-off pictures: wiring, power grid and clock nets of the final
+# database, congestion of the global_route stage and the drop on each
+# rail. Where the final database is an ECO run on another run's routing,
+# GLOBAL_ROUTE_DIR and GLOBAL_ROUTE_RUN name that run. The databases are
+# named by absolute path, which no stage rule matches, so that a picture
+# never starts a layout stage.
+PICTURE_DIR      ?= $(PNR_DIR)
+PICTURE_RUN      ?= $(notdir $(PNR_DIR))
+GLOBAL_ROUTE_DIR ?= $(PNR_DIR)
+GLOBAL_ROUTE_RUN ?= $(PICTURE_RUN)
+SUPPLY_VOLTAGE   ?= 0.63
+PICTURE_FINAL    := $(abspath $(PNR_DIR))
+PICTURE_LEFS     := $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256,$(KIT_LEF_DIR)/$(macro).lef)
+HEAT_MAP          = $(PYTHON) flow/heat_map.py --image-cmd $(IMAGE_CMD)
+
+# Picture in the build folder, and its name in doc/
+DOC_PICTURES := wiring:layout_wiring power:layout_power clock:layout_clock \
+                congestion:layout_congestion ir_VDD:ir_vdd ir_VSS:ir_vss
+HANDOFF_PICTURES := $(foreach pair,$(DOC_PICTURES),$(PICTURE_DIR)/picture_$(firstword $(subst :, ,$(pair))).png)
+
+.PHONY: pictures-handoff doc-pictures
+pictures-handoff: $(HANDOFF_PICTURES)
+
+# The viewer runs in its own window, offscreen, to set layer colours
+$(PICTURE_DIR)/picture_wiring.png $(PICTURE_DIR)/picture_power.png $(PICTURE_DIR)/picture_clock.png &: \
+  $(PICTURE_FINAL)/final.def flow/pictures_handoff.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PNR_DIR=$(PNR_DIR) PICTURE_DIR=$(PICTURE_DIR) PICTURE_RUN=$(PICTURE_RUN) IMAGE_CMD=$(IMAGE_CMD) \
+	  QT_QPA_PLATFORM=offscreen timeout 1800 $(OPENROAD_CMD) -no_init -threads $(PNR_THREADS) -gui -exit \
+	  flow/pictures_handoff.tcl > $(PICTURE_DIR)/pictures_handoff.log 2>&1 \
+	  || { tail -n 30 $(PICTURE_DIR)/pictures_handoff.log; exit 1; }
+
+$(PICTURE_DIR)/global_route_gcells.json: $(abspath $(GLOBAL_ROUTE_DIR))/global_route.odb flow/congestion_grid.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PNR_DIR=$(GLOBAL_ROUTE_DIR) CONGESTION_GRID=$@ PNR_THREADS=$(PNR_THREADS) \
+	  $(PNR_CMD) -exit flow/congestion_grid.tcl > $(PICTURE_DIR)/congestion_grid.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(PICTURE_DIR)/congestion_grid.log; exit 1; }
+
+$(PICTURE_DIR)/picture_congestion.png: $(PICTURE_DIR)/global_route_gcells.json flow/heat_map.py
+	$(HEAT_MAP) congestion --grid $< --run $(GLOBAL_ROUTE_RUN) --output $@
+
+$(PICTURE_DIR)/picture_ir_%.png: $(PICTURE_FINAL)/final_ir_%.csv $(PICTURE_FINAL)/final.log \
+  $(PICTURE_FINAL)/final.def flow/heat_map.py signoff/lre.limits.toml
+	@mkdir -p $(PICTURE_DIR)
+	$(HEAT_MAP) drop --csv $< --log $(PICTURE_FINAL)/final.log --net $* --def $(PICTURE_FINAL)/final.def \
+	  --lef $(PICTURE_LEFS) --nominal $(SUPPLY_VOLTAGE) --limits signoff/lre.limits.toml \
+	  --run $(PICTURE_RUN) --output $@
+
+doc-pictures: $(HANDOFF_PICTURES)
+	$(foreach pair,$(DOC_PICTURES),cp $(PICTURE_DIR)/picture_$(firstword $(subst :, ,$(pair))).png \
+	  doc/$(lastword $(subst :, ,$(pair))).png &&) true
+
 CHECK_LAYOUT = $(PYTHON) flow/check_layout.py --lef-dir $(KIT_LEF_DIR) \
                --scan-settings flow/scan_settings.tcl --flow-settings flow/setup.tcl
 
