@@ -230,30 +230,44 @@ util_routed: $(PNR_DIR)/final.def
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Built from the final database and never committed. Each mode's
-# constraints are written out on the routed layout with every helper
-# call and variable resolved, so that they stand alone. The timing
-# models are written in a session a mode and corner, from copies of
-# those constraints without set_driving_cell, since a model counts the
-# port's driving cell into every arc from that port.
-HANDOFF_DIR     ?= $(BUILD)/handoff
-HANDOFF_SDC_DIR  = $(HANDOFF_DIR)/model_sdc
-HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) $(PNR_RUN)
+# Built from the final database in PNR_DIR and never committed. The
+# views follow a hash of that database and start no layout stage, so a
+# saved run serves as well (PNR_DIR=build/r07); the layout must have
+# reached GDS. Each mode's constraints are written out on the routed
+# layout with every helper call and variable resolved, so that they
+# stand alone. The timing models are written in a session a mode and
+# corner, from copies of those constraints without set_driving_cell,
+# since a model counts the port's driving cell into every arc from that
+# port.
+HANDOFF_DIR         ?= $(BUILD)/handoff
+HANDOFF_SDC_DIR      = $(HANDOFF_DIR)/model_sdc
+HANDOFF_MODEL_MODES ?= full derated
+HANDOFF_DATABASE     = $(addprefix $(PNR_DIR)/,final.odb final.def final.gds)
+HANDOFF_HASH         = $(HANDOFF_DIR)/database.sha256
+HANDOFF_RUN          = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) $(PNR_RUN)
 
-HANDOFF_SPEFS := $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/lre_top_$(corner).spef)
-HANDOFF_VIEWS := $(HANDOFF_DIR)/lre_top.gds $(HANDOFF_DIR)/lre_top.lef $(HANDOFF_DIR)/lre_top.v $(HANDOFF_SPEFS) \
-                 $(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS), \
-                   $(HANDOFF_DIR)/lre_top_$(mode)_$(corner).lib)) \
-                 $(foreach mode,$(PNR_MODES),$(HANDOFF_DIR)/sdc/lre_$(mode).sdc)
+HANDOFF_SPEFS  := $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/lre_top_$(corner).spef)
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(PNR_CORNERS), \
+                    $(HANDOFF_DIR)/lre_top_$(mode)_$(corner).lib))
+HANDOFF_SDCS   := $(foreach mode,$(PNR_MODES),$(HANDOFF_DIR)/sdc/lre_$(mode).sdc)
+HANDOFF_VIEWS  := $(HANDOFF_DIR)/lre_top.gds $(HANDOFF_DIR)/lre_top.lef $(HANDOFF_DIR)/lre_top.v \
+                  $(HANDOFF_DIR)/lre_top_pg.v $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/lre_top.gds: $(PNR_DIR)/final.gds
+$(HANDOFF_HASH): FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@for file in $(HANDOFF_DATABASE); do \
+	  test -f $$file || { echo "$$file is missing: the layout must reach GDS before the hand-off"; exit 1; }; \
+	done
+	@sha256sum $(HANDOFF_DATABASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF_DIR)/sdc/lre_%.sdc: $(PNR_DIR)/final.odb flow/handoff_constraints.tcl $(PNR_SDCS)
+$(HANDOFF_DIR)/lre_top.gds: $(HANDOFF_HASH)
+	cp $(PNR_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/sdc/lre_%.sdc: $(HANDOFF_HASH) flow/handoff_constraints.tcl $(PNR_SDCS)
 	@mkdir -p $(@D)
 	PNR_MODE=$* $(HANDOFF_RUN) flow/handoff_constraints.tcl > $(HANDOFF_DIR)/constraints_$*.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(HANDOFF_DIR)/constraints_$*.log; exit 1; }
@@ -261,14 +275,19 @@ $(HANDOFF_DIR)/sdc/lre_%.sdc: $(PNR_DIR)/final.odb flow/handoff_constraints.tcl 
 $(HANDOFF_SDC_DIR)/lre_%.sdc: $(HANDOFF_DIR)/sdc/lre_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+	@! grep -q 'set_driving_cell' $@ || { rm -f $@; echo "$@: a set_driving_cell is left"; exit 1; }
 
-$(HANDOFF_DIR)/lre_top.v $(HANDOFF_DIR)/lre_top.lef &: $(PNR_DIR)/final.odb flow/handoff_design.tcl
-	@mkdir -p $(HANDOFF_DIR)
+$(HANDOFF_DIR)/lre_top.v $(HANDOFF_DIR)/lre_top_pg.v $(HANDOFF_DIR)/lre_top_abstract.lef &: $(HANDOFF_HASH) \
+  flow/handoff_design.tcl
 	$(HANDOFF_RUN) flow/handoff_design.tcl > $(HANDOFF_DIR)/design.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_DIR)/design.log; exit 1; }
 
-$(HANDOFF_SPEFS) &: $(PNR_DIR)/final.odb flow/handoff_parasitics.tcl
-	@mkdir -p $(HANDOFF_DIR)
+# Antenna areas of the cell pins that each port reaches
+$(HANDOFF_DIR)/lre_top.lef: $(HANDOFF_DIR)/lre_top_abstract.lef flow/handoff_antenna.py
+	$(PYTHON) flow/handoff_antenna.py --abstract $< --def $(PNR_DIR)/final.def \
+	  $(addprefix --lef ,$(GDS_LEFS)) --output $@ || { rm -f $@; exit 1; }
+
+$(HANDOFF_SPEFS) &: $(HANDOFF_HASH) flow/handoff_parasitics.tcl
 	PNR_CORNERS='$(PNR_CORNERS)' $(HANDOFF_RUN) flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/parasitics.log 2>&1 \
 	  || { rm -f $(HANDOFF_SPEFS); tail -n 30 $(HANDOFF_DIR)/parasitics.log; exit 1; }
 
@@ -281,7 +300,107 @@ $(HANDOFF_DIR)/lre_top_$(1)_$(2).lib: $(HANDOFF_DIR)/lre_top_$(2).spef flow/hand
 	  || { rm -f $$@; tail -n 30 $(HANDOFF_DIR)/timing_$(1)_$(2).log; exit 1; }
 endef
 
-$(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(PNR_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# ------------------------------------------------------------------
+# Hand-off checks
+# ------------------------------------------------------------------
+
+# Each view is read back by the open timer and KLayout. The constraints
+# must give the same constraints and worst slack as the committed ones
+# (1 ps) in one session of both corners; each model must give the
+# block's own port arcs of its mode and corner within 5 ps or 3%,
+# whichever is larger. The ports cover the foreground, media and AHB
+# interfaces, inputs and outputs.
+HANDOFF_CHECK_DIR    = $(HANDOFF_DIR)/check
+HANDOFF_CHECK_PORTS ?= fg_req_valid fg_req_data[255] mem_rsp_valid ahb_hwdata[0] \
+                       fg_req_ready fg_rsp_data[0] mem_cmd_valid ahb_hrdata[31]
+HANDOFF_SESSION      = HANDOFF_DIR=$(HANDOFF_DIR) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+                       PNR_SDC_DIR=$(PNR_SDC_DIR) PNR_THREADS=$(PNR_THREADS) \
+                       $(OPENROAD_CMD) -no_init -exit scripts/handoff_session.tcl
+HANDOFF_READ_VIEWS   = $(HANDOFF_DIR)/lre_top.v $(HANDOFF_SPEFS) scripts/handoff_session.tcl flow/setup.tcl
+CHECK_ABSTRACT       = $(GDS_PYTHON) scripts/check_abstract.py --gds $(HANDOFF_DIR)/lre_top.gds \
+                       --tech $(KIT_DIR)/KLayout/asap7.lyt --netlist $(HANDOFF_DIR)/lre_top.v
+
+HANDOFF_CHECK_MODELS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(PNR_CORNERS), \
+                          handoff-check-model-$(mode)_$(corner)))
+
+.PHONY: handoff-check handoff-check-abstract handoff-check-case handoff-check-abstract-case
+.PHONY: handoff-check-sdc-case handoff-check-model-case
+
+handoff-check: handoff-check-abstract $(foreach mode,$(PNR_MODES),handoff-check-sdc-$(mode)) \
+               $(HANDOFF_CHECK_MODELS)
+
+handoff-check-case: handoff-check-abstract-case handoff-check-sdc-case handoff-check-model-case
+
+# The check's status: 1 on a miss, 2 where it could not run
+expect_handoff_miss = if [ $$rc -eq 1 ]; then echo "$(1): miss reported as expected"; \
+                      else echo "$(1): expected a miss, exit status $$rc"; exit 1; fi
+
+# LEF against GDS and netlist
+handoff-check-abstract: $(HANDOFF_DIR)/lre_top.lef $(HANDOFF_DIR)/lre_top.gds $(HANDOFF_DIR)/lre_top.v
+	$(CHECK_ABSTRACT) --lef $<
+
+# A copy with one pin moved to another layer and a wider outline
+handoff-check-abstract-case: $(HANDOFF_DIR)/lre_top.lef $(HANDOFF_DIR)/lre_top.gds $(HANDOFF_DIR)/lre_top.v
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	sed -e '0,/LAYER M4 ;/s//LAYER M5 ;/' -e 's/^  SIZE /  SIZE 1/' $< > $(HANDOFF_CHECK_DIR)/moved_pin.lef
+	rc=0; $(CHECK_ABSTRACT) --lef $(HANDOFF_CHECK_DIR)/moved_pin.lef || rc=$$?; \
+	  $(call expect_handoff_miss,handoff-check-abstract-case)
+
+# $(call sdc_session,MODE,NAME,SDC) reads one mode's constraints at both corners
+define sdc_session
+$(HANDOFF_CHECK_DIR)/sdc_$(1)_$(2).slack: $(3) $(PNR_SDCS) $(HANDOFF_READ_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_MODE=$(1) CHECK_CORNERS='$(PNR_CORNERS)' CHECK_SDC=$(3) CHECK_OUTPUT=$(HANDOFF_CHECK_DIR)/sdc_$(1)_$(2) \
+	  $$(HANDOFF_SESSION) > $(HANDOFF_CHECK_DIR)/sdc_$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -n 30 $(HANDOFF_CHECK_DIR)/sdc_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(PNR_MODES), \
+  $(eval $(call sdc_session,$(mode),own,$(PNR_SDC_DIR)/lre_$(mode).sdc)) \
+  $(eval $(call sdc_session,$(mode),handoff,$(HANDOFF_DIR)/sdc/lre_$(mode).sdc)))
+
+handoff-check-sdc-%: $(HANDOFF_CHECK_DIR)/sdc_%_own.slack $(HANDOFF_CHECK_DIR)/sdc_%_handoff.slack \
+  scripts/check_handoff_sdc.py
+	$(PYTHON) scripts/check_handoff_sdc.py --reference $(HANDOFF_CHECK_DIR)/sdc_$*_own \
+	  --candidate $(HANDOFF_CHECK_DIR)/sdc_$*_handoff --standalone $(HANDOFF_DIR)/sdc/lre_$*.sdc
+
+# The full-rate constraints without the scan_out bound
+$(HANDOFF_CHECK_DIR)/no_scan_bound.sdc: $(HANDOFF_DIR)/sdc/lre_full.sdc
+	@mkdir -p $(@D)
+	grep -v -e '-to \[get_ports scan_out\*\]' $< > $@
+	@! cmp -s $< $@ || { echo "$<: no scan_out bound to take out"; exit 1; }
+
+$(eval $(call sdc_session,full,no_scan_bound,$(HANDOFF_CHECK_DIR)/no_scan_bound.sdc))
+
+handoff-check-sdc-case: $(HANDOFF_CHECK_DIR)/sdc_full_own.slack $(HANDOFF_CHECK_DIR)/sdc_full_no_scan_bound.slack \
+  scripts/check_handoff_sdc.py
+	rc=0; $(PYTHON) scripts/check_handoff_sdc.py --reference $(HANDOFF_CHECK_DIR)/sdc_full_own \
+	  --candidate $(HANDOFF_CHECK_DIR)/sdc_full_no_scan_bound --standalone $(HANDOFF_CHECK_DIR)/no_scan_bound.sdc \
+	  || rc=$$?; $(call expect_handoff_miss,handoff-check-sdc-case)
+
+# $(call model_session,MODE,CORNER) times the model's ports on the block
+define model_session
+$(HANDOFF_CHECK_DIR)/model_$(1)_$(2).arcs: $(HANDOFF_SDC_DIR)/lre_$(1).sdc $(HANDOFF_READ_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_MODE=$(1) CHECK_CORNERS=$(2) CHECK_SDC=$(HANDOFF_SDC_DIR)/lre_$(1).sdc CHECK_PORTS='$(HANDOFF_CHECK_PORTS)' \
+	  CHECK_OUTPUT=$(HANDOFF_CHECK_DIR)/model_$(1)_$(2) $$(HANDOFF_SESSION) > $(HANDOFF_CHECK_DIR)/model_$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -n 30 $(HANDOFF_CHECK_DIR)/model_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(PNR_CORNERS),$(eval $(call model_session,$(mode),$(corner)))))
+
+handoff-check-model-%: $(HANDOFF_CHECK_DIR)/model_%.arcs $(HANDOFF_DIR)/lre_top_%.lib scripts/check_handoff_models.py
+	$(PYTHON) scripts/check_handoff_models.py --lib $(HANDOFF_DIR)/lre_top_$*.lib \
+	  --arcs $(HANDOFF_CHECK_DIR)/model_$*.arcs --sdc $(HANDOFF_SDC_DIR)/lre_$(firstword $(subst _, ,$*)).sdc
+
+# The fast-corner model against the block's slow-corner arcs
+handoff-check-model-case: $(HANDOFF_CHECK_DIR)/model_full_slow.arcs $(HANDOFF_DIR)/lre_top_full_fast.lib \
+  scripts/check_handoff_models.py
+	rc=0; $(PYTHON) scripts/check_handoff_models.py --lib $(HANDOFF_DIR)/lre_top_full_fast.lib \
+	  --arcs $(HANDOFF_CHECK_DIR)/model_full_slow.arcs --sdc $(HANDOFF_SDC_DIR)/lre_full.sdc \
+	  || rc=$$?; $(call expect_handoff_miss,handoff-check-model-case)
 
 # ------------------------------------------------------------------
 # XOR and XNOR arcs

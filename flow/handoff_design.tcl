@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# handoff_design.tcl: netlist and abstract of the routed block
+# handoff_design.tcl: netlists and abstract of the routed block
 # ------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -8,7 +8,7 @@ load_stage final
 set view_dir $::env(HANDOFF_DIR)
 
 # Fillers, decaps and taps of every flavor carry no logic and stay out
-# of the netlist
+# of the logic netlist
 set physical_cells {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -19,4 +19,9 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_cells $view_dir/lre_top.v
 
-write_abstract_lef -bloat_occupied_layers $view_dir/lre_top.lef
+# The netlist with supplies keeps every instance, so that it matches the
+# GDS for LVS at the chip
+write_verilog -include_pwr_gnd $view_dir/lre_top_pg.v
+
+# Antenna areas are added to a copy by handoff_antenna.py
+write_abstract_lef -bloat_occupied_layers $view_dir/lre_top_abstract.lef

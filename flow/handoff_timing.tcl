@@ -59,6 +59,47 @@ foreach {pattern replacement} $edits {
     error "$model_file: no single match for $pattern"
   }
 }
+
+# ------------------------------------------------------------------
+# Margins that the model holds
+# ------------------------------------------------------------------
+
+# The writer derates the setup and hold arcs as the block's constraints
+# say and leaves out clock uncertainty. Delay arcs stay nominal, so that
+# the chip's own cell derate counts once on them. The note names the
+# values of this mode, which the checks of the hand-off hold it to.
+set channel [open $sdc_dir/lre_$mode.sdc]
+set sdc_text [read $channel]
+close $channel
+foreach {key pattern} {
+  late        {\nset_timing_derate -late ([\d.]+) -cell_delay\n}
+  early       {\nset_timing_derate -early ([\d.]+) -cell_delay\n}
+  macro_late  {\nset_timing_derate -late ([\d.]+) -cell_delay \[get_lib_cells}
+  macro_early {\nset_timing_derate -early ([\d.]+) -cell_delay \[get_lib_cells}
+  setup       {\nset_clock_uncertainty -setup ([\d.]+) \[all_clocks\]}
+  hold        {\nset_clock_uncertainty -hold ([\d.]+) \[all_clocks\]}
+} {
+  if {![regexp $pattern $sdc_text -> margin($key)]} {
+    error "$sdc_dir/lre_$mode.sdc: no $key margin"
+  }
+}
+set note [format {/*
+  Margins of this model (mode %s, corner %s):
+  - Setup and hold arcs hold the block's derates: %s late and %s early on
+    cells and nets, %s and %s on the SRAM macros. The chip derates no
+    check of this cell again.
+  - No arc holds clock uncertainty. The mode's %s ps for setup and
+    %s ps for hold are the chip's to apply on its clocks.
+  - Clock-to-output and combinational arcs are nominal. The chip's cell
+    delay derate applies to them.
+  - Every arc starts at the pin itself, with no driving cell.
+  - Exceptions with -to or -through are left out, among them the bound
+    on scan_out. They stand in the hand-off SDC of the mode.
+*/} $mode $corner $margin(late) $margin(early) $margin(macro_late) $margin(macro_early) \
+  $margin(setup) $margin(hold)]
+set first_line [string first \n $model_text]
+set model_text [string range $model_text 0 $first_line]$note\n[string range $model_text $first_line+1 end]
+
 set channel [open $model_file w]
 puts -nonewline $channel $model_text
 close $channel
