@@ -62,32 +62,46 @@ $(CHECKS)/gate_models_vt.v: $(wildcard tb/cells/ICG*_R.sv)
 	for flavor in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/" $^; done > $@
 
 # ==================================================================
-# Clock tree insertion delay and skew
+# Clock tree insertion delay, skew and phases
 # ==================================================================
 
-CLOCK_DEF   ?= $(BUILD)/pnr/final.def
-CLOCK_SPEF  ?=
-CLOCK_MODES := full derated
+CLOCK_DEF     ?= $(BUILD)/pnr/final.def
+CLOCK_SPEF    ?=
+CLOCK_MODES   := full derated shift
+CLOCK_CORNERS := slow fast
+CLOCK_REPORT  := $(CHECKS)/clock_report.txt
 
-# Each mode extracts the routed clock nets itself, unless CLOCK_SPEF
-# names the layout's parasitics.
-# $(call clock_tree,DEF,MODE,SDC,LOG,SETTINGS)
-clock_tree = CLOCK_DEF=$(1) CLOCK_MODE=$(2) CLOCK_SDC=$(3) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_THREADS=4 $(5) \
-             $(OPENROAD_CMD) -exit scripts/check_clock_tree.tcl > $(4) 2>&1; rc=$$?; \
-             grep -E '^(Core clock tree|  |check_clock_tree:)' $(4) || tail -20 $(4)
+# One session reads every mode at both corners and extracts the routed
+# clock nets, unless CLOCK_SPEF names the layout's parasitics.
+# $(call clock_tree,DEF,LOG,SETTINGS)
+clock_tree = CLOCK_DEF=$(1) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_THREADS=4 $(3) \
+             $(OPENROAD_CMD) -exit scripts/check_clock_tree.tcl > $(2) 2>&1; rc=$$?; \
+             if grep -q '^Core clock tree' $(2); then sed -n '/^Core clock tree/,$$p' $(2); else tail -20 $(2); fi
+
+clock_settings = CLOCK_MODES="$(CLOCK_MODES)" CLOCK_CORNERS="$(CLOCK_CORNERS)" \
+                 CLOCK_TABLES="tree balance phases" CLOCK_REPORT=$(CLOCK_REPORT)
 
 check-clock-tree:
 	@mkdir -p $(CHECKS)
-	@status=0; for mode in $(CLOCK_MODES); do \
-	  $(call clock_tree,$(CLOCK_DEF),$$mode,constraints/lre_$$mode.sdc,$(CHECKS)/clock_tree_$$mode.log); \
-	  [ $$rc -eq 0 ] || status=$$rc; \
-	done; exit $$status
+	@$(call clock_tree,$(CLOCK_DEF),$(CHECKS)/clock_tree.log,$(clock_settings)); exit $$rc
+
+# The same session, writing its tables to CLOCK_REPORT. A miss shows in
+# the tables and fails only the check.
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CLOCK_REPORT)
+	@$(call clock_tree,$(CLOCK_DEF),$(CHECKS)/clock_report.log,$(clock_settings)) > /dev/null; \
+	grep '^check_clock_tree:' $(CHECKS)/clock_report.log; \
+	if [ $$rc -gt 1 ] || [ ! -s $(CLOCK_REPORT) ]; then echo "clock report: not written"; exit 2; fi; \
+	echo "clock report: $(CLOCK_REPORT)"
 
 # The case layout is not routed, so its wires are estimated
 check-clock-tree-case:
 	@mkdir -p $(CHECKS)
-	@$(call clock_tree,tests/cases/clock_tree_long_branch.def,full,tests/cases/clock_tree_long_branch.sdc,\
-	  $(CHECKS)/clock_tree_case.log,CLOCK_SPEF= CLOCK_PARASITICS=placement); \
+	@$(call clock_tree,tests/cases/clock_tree_long_branch.def,$(CHECKS)/clock_tree_case.log,\
+	  CLOCK_MODES=full CLOCK_SDC=tests/cases/clock_tree_long_branch.sdc CLOCK_SPEF= CLOCK_PARASITICS=placement); \
+	grep -q '^check_clock_tree: FAIL' $(CHECKS)/clock_tree_case.log || rc=2; \
 	$(call expect_miss,check_clock_tree)
 
 # ==================================================================
