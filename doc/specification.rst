@@ -774,26 +774,27 @@ check byte of word ``64'h1`` (column ``H[0]``)       ``8'h07``
 =======
 
 The requirements plan about 85,000 placed cells and call it an
-estimate. With ``NUM_SLICES`` = 8 the synthesized netlist has 84,424
-cells and the routed design of run r06 has 96,439 placed cells, so the
-planned size is corrected to that measured figure. The table below
-splits both counts by unit, as ``scripts/count_cells.py`` gives them.
-A logic cell is counted in the unit whose registers, macros or output
+estimate. With ``NUM_SLICES`` = 8 the synthesized netlist has 84,807
+cells and the routed design of run r09 has 98,296 placed cells (96,439
+on run r06, before the ECO stage kept more hold margin), so the planned
+size is corrected to that measured figure. The table below splits both
+counts of run r09 by unit, as ``scripts/count_cells.py`` gives them. A
+logic cell is counted in the unit whose registers, macros or output
 ports it feeds, and in the shared row when it feeds more than one unit.
 Clock buffers are counted apart.
 
 ================  ========  ===========  ==========  ================
 Unit              Planned   Synthesized  Placed      Registers
 ================  ========  ===========  ==========  ================
-Slices (8)        26,500    22,244       24,716      5,192
-Walker, replay    12,000    20,943       23,339      4,359
-Intake            7,000     19,147       21,198      4,597
-Egress            5,000     18,740       21,218      5,056
-Registers         2,500     1,595        1,880       380
-Clocking, resets  200       46           70          22
-Shared, ports     none      1,709        3,569       0
-Clock network     none      none         449         0
-Total             53,200    84,424       96,439      19,606
+Slices (8)        26,500    22,452       25,440      5,192
+Walker, replay    12,000    20,907       23,416      4,359
+Intake            7,000     19,297       21,583      4,597
+Egress            5,000     18,790       21,836      5,056
+Registers         2,500     1,626        1,902       380
+Clocking, resets  200       55           78          27
+Shared, ports     none      1,680        3,529       0
+Clock network     none      none         512         0
+Total             53,200    84,807       98,296      19,611
 ================  ========  ===========  ==========  ================
 
 The planned column gives the plan's estimates with its 16 slices halved.
@@ -806,6 +807,6 @@ eight-entry command queue holds 2,048 data bits with ECC and CRC, and
 its skid and read-return stages another 768. The walker and replay add
 the recovery walk and checkpoint logic and the CRC-32C and SEC-DED
 re-encode trees. The placed count adds the scan swap, the clock tree,
-timing repair and hold buffers, about 14% over the synthesized count.
+timing repair and hold buffers, about 16% over the synthesized count.
 The locked cell ceiling is twice the plan's estimate, since synthesis
 settings alone move a count by half.

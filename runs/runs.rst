@@ -30,6 +30,13 @@ r06  a025db4       clock tree and repair    +5.7            0         +5.0      
 r06  a025db4       global route             +11.7           0         +12.8      0         n/a  n/a            n/a
 r06  a025db4       routed, fill, extracted  +27.7           0         +8.2       0         0    96,439         62.28%
 r07  a025db4       ECO on r06's route       +27.7           0         +8.2       0         0    96,443         62.28%
+r08  a025db4       clock tree and repair    +5.7            0         +5.0       n/a       n/a  n/a            n/a
+r08  a025db4       global route             +11.7           0         +12.8      1         n/a  n/a            n/a
+r08  a025db4       routed, ECO, extracted   +27.3           0         +14.8      1         0    97,437         62.40%
+r09  c48df64       synthesis                -54.0 (ideal)   -2,798    n/a        n/a       n/a  84,807         n/a
+r09  c48df64       clock tree and repair    +8.7            0         +7.0       n/a       n/a  n/a            n/a
+r09  c48df64       global route             +12.5           0         +9.3       1         n/a  n/a            n/a
+r09  c48df64       routed, ECO, extracted   +26.5           0         +15.0      1         0    98,296         62.40%
 ===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
 
 The layout of r03 was made from a copy of a netlist synthesized from the
@@ -46,3 +53,12 @@ record. Run r06 adds buffers at the three clock ports and repair of the
 scan enable tree after global routing, and its whole sign-off run is in
 its record. Run r07 is the ECO stage's slew repair on r06's routed
 database, the layout that the committed flow now gives.
+
+Run r08 took the same netlist through the committed flow from a clean
+build folder, with the ECO stage's hold margin of 12 ps and its first
+``core_clk_out`` tap; sign-off judged its timing groups alone
+(``--only``), the four timing-audit groups for the first time, and all
+passed. Run r09 is the closing layout, from the RTL with the mended
+clock mux, and its whole sign-off run passed; its record is
+``r09_closing.rst``. From r08 on, overflow is the tracks left over at
+the end of global routing, which detailed routing resolved.

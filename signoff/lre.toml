@@ -5,10 +5,9 @@
 include = "signoff/lre.limits.toml"
 design  = "design.json"
 
-# The timing audit of full at SS on run r06 traced the paths of each
-# data port alone, twice, at about 1.3 s a port. It had done 2,400 of
-# about 2,700 such searches when the 60-minute time-out cut it off, so
-# it takes about 66 minutes alone and more on a busy machine.
+# The timing audit traces the paths of each data port alone, twice. In
+# the whole run of r09 it took 68 minutes for full, 69 for derated and
+# 47 for shift at SS, against the default time-out of 60 minutes.
 patience = 3
 
 # The layout's folder; another run's is judged with -D layout=FOLDER

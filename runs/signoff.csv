@@ -1,0 +1,26 @@
+name,figure,value
+lre,bench_cycles,10036
+lre,bench_fg_req_beats_per_cycle,1
+lre,bench_fg_rsp_beats_per_cycle,1
+lre,bench_intake_to_command_cycles,7
+lre,bench_media_beats_per_cycle,1
+lre,bench_mem_cmd_beats_per_cycle,1
+lre,bench_mem_rsp_beats_per_cycle,1
+lre,bench_read_return_cycles,1
+lre,bench_replay_share_pace_4000,0.704
+lre,bench_shortest_core_phase_ps,416.7
+lre,bench_workload_end_ns,8083
+lre,bench_workload_start_ns,3082.6
+lre,cell_area_um2,14605.7
+lre,core_area_um2,45416.8
+lre,die_area_um2,47327.8
+lre,excepted_endpoints,1232
+lre,exceptions,28
+lre,hold_slack_ns,0.0132
+lre,max_delays_ns,0.8333
+lre,period_ns,0.8333
+lre,power_mw,279.29
+lre,setup_slack_ns,0.030847
+lre,synth_cells,84807
+lre,timed_endpoints,126546
+lre,wire_length_um,915142
