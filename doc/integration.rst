@@ -9,16 +9,42 @@ curlew-lre integration notes
 1 Placement at the chip
 =======================
 
-The engine is one flat hard block, ``lre``, with top module ``lre_top``.
-A chip holds two copies, one beside each media channel. The block's PLL
-pair sits in the keep-out at the block's southwest corner, so that the
+The engine is one flat hard block, ``lre``, with top module ``lre_top``,
+273.888 um wide and 172.8 um high. A chip holds two copies, one beside
+each media channel. The block's PLL pair sits in the keep-out at the
+block's southwest corner, 56.052 um wide and 44.28 um high, so that the
 clock pins on the west edge, just above the keep-out, are the nearest
 pins to the PLL outputs. The foreground ports face the host path on the
 north edge, the media ports face the channel on the south edge, and the
 AHB and scan ports face the fabric on the east edge.
 
-The block's supply pins are its straps on M7 to M9. Signals use M1 to
-M7, so the chip can route over the block on M8 and M9 only with supply.
+The table below gives the pin edges and layers.
+
+=====================================================  =====  ============
+Pins                                                   Edge   Layers
+=====================================================  =====  ============
+clocks, ``clk_rst_n``, ``core_rst_n``, ``rate_sel``,    west   M4, M6
+  ``core_clk_out``, all at y 45.3 to 50.3 um
+``fg_*``                                               north  M5, M7
+``mem_*``                                              south  M5, M7
+``ahb_*``, ``scan_*``, ``test_mode``, ``hresetn``      east   M4, M6
+``VDD``, ``VSS``                                       top    M9
+=====================================================  =====  ============
+
+Each copy is placed R0 or mirrored about its vertical axis (MY). A
+mirrored copy has its keep-out and PLL pair at the southeast corner, its
+clock pins on the east edge and its AHB and scan pins on the west edge,
+and its timing is that of the block, since the layout is the same. Two
+engines side by side, the west one R0 and the east one MY, have their
+PLL pairs at the outer corners and their AHB ports facing each other.
+The block must not be flipped about its horizontal axis or rotated,
+because the media ports must face the channel and the keep-out must lie
+over the PLL pair. The abstract declares no symmetry, so the chip's
+placer is given the orientation of each copy, and a mirrored copy is
+placed on the chip's tracks as the R0 copy is.
+
+The block's supply pins are its straps on M9. Signals use M2 to M7 inside
+the block, so the chip can route over it on M8 and M9 only with supply.
 The keep-out holds no cells and no routing below M6.
 
 2 Clocks
@@ -50,8 +76,13 @@ A rate switch stops the core clock for several cycles. Firmware or the
 thermal controller drains the engine first: no foreground request is
 offered, every read has returned and ``STATUS.WALK_EMPTY`` is set, or the
 walk is stopped with ``PACE`` = 0. It then changes ``rate_sel``, which may
-be driven from any clock domain. The clock returns within 10 ns. A
-reversal of ``rate_sel`` during a hand-over is safe.
+be driven from any clock domain. The clock stops for a few cycles and
+returns within about 9 ns, or about 16 ns when ``rate_sel`` reverses
+during the hand-over, which is safe: the hand-over completes and the
+token returns. The clock mux testbench measured at most 10.6 ns, and no
+phase of the core clock shorter than 416.6 ps, on the RTL and on the
+routed netlist. The engine may be offered traffic again once the new
+clock runs.
 
 3 Port timing
 =============
@@ -94,12 +125,21 @@ media may still hold in the log region, or the region must be cleared.
 5 Power
 =======
 
-Static IR drop is at most 2% of the supply on each rail inside the
-block at the full-rate workload. The block is one flat level, so this
-budget is the block's own; the chip's grid above the straps needs its own
-share of the drop at the chip level. The macro powers used in analysis
-are 4, 5 and 7 mW for each 128x64, 256x64 and 64x256 macro at full rate,
-which are estimates.
+The block has one supply, ``VDD`` at 0.63 V at SS, and ``VSS``. Their
+pins are the block's M9 straps, 1.6 um wide at a 10.8 um pitch, 26 for
+each rail, running north to south over the whole block. The chip
+connects them from its own M9 or from bumps above them. Inside the block
+the grid runs on M1 and M2 rails, M5 and M6 straps at a 2.7 um pitch, M7
+at 5.4 um and M8 at 10.8 um, and the macros are crossed by M5 and M6
+straps of their own. Only M6 and above cross the keep-out.
+
+Static IR drop is at most 2% of the supply on each rail at the full-rate
+workload. With every M9 strap held at the supply, the flow's analysis of
+run r09 reads 1.07% on ``VDD`` and 0.97% on ``VSS``. The drop of the
+chip's grid down to the block's straps adds to it, so the chip's share
+is the remainder of the 2%, about 0.9% on each rail. The macro powers
+used in analysis are 4, 5 and 7 mW for each 128x64, 256x64 and 64x256
+macro at full rate, which are estimates, and so are the drop figures.
 
 6 Hand-off views
 ================
@@ -119,10 +159,12 @@ File                         Contents                              Made by
                              layer in use
 ``lre_top.v``                routed netlist with scan, without     netlist writer on the final database
                              fillers, decaps and taps
+``lre_top_pg.v``             routed netlist with every instance    netlist writer on the final database
+                             and its ``VDD`` and ``VSS`` pins
 ``lre_top_CORNER.spef``      extracted parasitics of the routed    one extraction with the kit's rules,
                              nets                                  written for ``slow`` and ``fast``
-``lre_top_MODE_CORNER.lib``  timing model of one mode at one       model writer in a session with only
-                             corner                                that corner loaded, from the mode's
+``lre_top_MODE_CORNER.lib``  timing model of ``full`` or           model writer in a session with only
+                             ``derated`` at one corner             that corner loaded, from the mode's
                                                                    SDC without ``set_driving_cell``
 ``sdc/lre_MODE.sdc``         constraints of one mode               the committed constraints expanded
                                                                    on the final database
@@ -130,9 +172,24 @@ File                         Contents                              Made by
 
 The two SPEF files are equal, because the kit has one set of extraction
 rules. Each Liberty model carries the nominal conditions of its corner:
-0.63 V and 100 C at ``slow`` (SS), 0.77 V and 0 C at ``fast`` (FF). The
-models are written with the block's derates in place. Early delays stand
-in the timing groups that carry an ``sdf_cond``.
+0.63 V and 100 C at ``slow`` (SS), 0.77 V and 0 C at ``fast`` (FF). Early
+delays stand in the timing groups that carry an ``sdf_cond``.
+
+Each Liberty model holds the block's derates in its setup and hold arcs,
+5% on cells and nets and 10% on the SRAM macros, and no clock
+uncertainty. Its clock-to-output and combinational arcs are nominal, so
+the chip's 5% cell-delay derate applies to them once, and the chip
+applies its own uncertainty (25, 38 or 300 ps for setup by mode, 8 ps
+for hold). The models leave out exceptions with ``-to``, the
+``scan_out`` bound among them, which stand in the hand-off SDC of the
+mode. Each model states these margins at its head.
+
+``make handoff-check`` reads every view back. The LEF is compared with
+the GDS and the netlist (pin names, layers, rectangles and the die), each
+hand-off SDC is read in a fresh timer session on the netlist and SPEF and
+must give the constraints and slack of the committed SDC within 1 ps,
+and each model must give the block's own port arcs within 5 ps or 3% on
+eight ports.
 
 Each hand-off SDC stands alone and sources no helper. Its variables,
 branches and helper calls are resolved on the final database, and the
@@ -145,6 +202,10 @@ corner.
 
 7 Known limits
 ==============
+
+The kit's cell LEFs carry no antenna areas, so the abstract has none,
+and the chip's router cannot check antenna rules at the block's pins.
+The hand-off writes them from the cells' LEF when the kit provides them.
 
 The macros have a typical-corner Liberty only. Timing through them
 carries a 10% derate, and every figure that rests on them is an

@@ -32,7 +32,7 @@ r06  a025db4       routed, fill, extracted  +27.7           0         +8.2      
 r07  a025db4       ECO on r06's route       +27.7           0         +8.2       0         0    96,443         62.28%
 r08  a025db4       clock tree and repair    +5.7            0         +5.0       n/a       n/a  n/a            n/a
 r08  a025db4       global route             +11.7           0         +12.8      1         n/a  n/a            n/a
-r08  a025db4       routed, ECO, extracted   +27.3           0         +14.8      1         0    97,437         62.40%
+r08  a025db4       routed, ECO, extracted   +27.3           0         +14.8      1         0    97,437         n/a
 r09  c48df64       synthesis                -54.0 (ideal)   -2,798    n/a        n/a       n/a  84,807         n/a
 r09  c48df64       clock tree and repair    +8.7            0         +7.0       n/a       n/a  n/a            n/a
 r09  c48df64       global route             +12.5           0         +9.3       1         n/a  n/a            n/a
