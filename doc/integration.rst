@@ -56,7 +56,21 @@ The keep-out holds no cells and no routing below M6.
 ``clk_pll_a`` and ``clk_pll_b`` come straight from the PLL pair, ``hclk``
 from the fabric and ``scan_clk`` from the tester. The constraints assume a
 ``BUFx8_ASAP7_75t_R`` drive on each clock pin. Insertion delay inside the
-block is at most 380 ps from the PLL pins in both functional modes.
+block is at most 380 ps from the PLL pins in both functional modes, and
+skew at most 60 ps. The table below gives the figures of run r09, late
+arrivals with the block's derates on the extracted clock nets, with the
+38 macro clock pins among the sinks.
+
+=======  ======  ==============  ==========  ===========
+Mode     Corner  Insertion (ps)  Skew (ps)   Mux output
+=======  ======  ==============  ==========  ===========
+full     SS      356.6           42.2        101.3
+full     FF      229.8           29.6        59.7
+derated  SS      353.2           42.2        97.9
+derated  FF      227.4           29.6        57.3
+shift    SS      311.7           42.2        56.4
+shift    FF      202.2           29.6        32.1
+=======  ======  ==============  ==========  ===========
 
 2.2 Forwarded core clock
 ------------------------
@@ -64,10 +78,35 @@ block is at most 380 ps from the PLL pins in both functional modes.
 ``core_clk_out`` carries the engine's core clock, after its glitch-free
 mux, to the neighbours on the foreground and media ports. The neighbours
 must take their clock from this pin, not from the PLLs, because only the
-engine knows when its mux switches. The block's tree balances the pin
-with the port registers, so the neighbours' tree starts from the mean
-clock arrival that the port budgets count from. The constraints load the
-pin with 10 fF.
+engine knows when its mux switches. The port is driven by a
+``BUFx4f_ASAP7_75t_SL`` tapped from the core tree at the level that
+brings it to the mean clock arrival of the 4,531 port registers, so the
+neighbours' tree starts from the arrival that the port budgets count
+from. The constraints load the pin with 10 fF. The table below gives the
+balance on run r09, in ps from the PLL pin.
+
+=======  ======  ==================  ===================  ============  ==========
+Mode     Corner  Registers earliest  Registers mean, max  core_clk_out  Difference
+=======  ======  ==================  ===================  ============  ==========
+full     SS      338.3               347.2, 356.1         356.0         +8.8
+full     FF      215.7               222.8, 229.8         227.2         +4.4
+derated  SS      334.8               343.8, 352.6         352.5         +8.8
+derated  FF      213.3               220.4, 227.4         224.8         +4.4
+=======  ======  ==================  ===================  ============  ==========
+
+A neighbour whose own tree adds insertion ``L`` after ``core_clk_out``
+clocks its port registers ``L`` plus the difference after the engine's
+mean. Its outputs must reach the engine's inputs within the budgets of
+section 3 counted from that mean, and its inputs see the engine's
+outputs at the same reference.
+
+The duty cycle at full rate, from the extracted clock nets at SS with
+the late and early derates set against each other, is 422.1 ps high and
+406.8 ps low at the mux output, 432.3 and 393.7 ps at ``core_clk_out``,
+and at least 391.4 ps low at the register clock pins. At FF the figures
+are 418.2 and 412.3 ps at the mux output and 426.3 and 401.6 ps at
+``core_clk_out``. The clock gates need a pulse of 56.5 ps at SS, and the
+macros' views give none.
 
 2.3 Rate switching
 ------------------
