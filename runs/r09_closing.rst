@@ -116,6 +116,12 @@ the 16 scan chains shift, the SLVT share is 7.5%, every data port runs at
 A second build of the same commits in ``build/pnr`` gave a netlist and
 DEF equal byte for byte to r09's.
 
+``make handoff handoff-check PNR_DIR=build/r09`` built every hand-off
+view from r09 and read each back: the LEF against the GDS and netlist,
+each mode's hand-off SDC in a fresh session with the same constraints
+and slack within 1 ps of the committed SDC, and each of the four models
+with 16 of 16 port arcs within 5 ps or 3% of the block's timing.
+
 Classes of violation
 ====================
 
