@@ -165,8 +165,9 @@ media may still hold in the log region, or the region must be cleared.
 =======
 
 The block has one supply, ``VDD`` at 0.63 V at SS, and ``VSS``. Their
-pins are the block's M9 straps, 1.6 um wide at a 10.8 um pitch, 26 for
-each rail, running north to south over the whole block. The chip
+pins are the block's M9 straps, 1.6 um wide at a 10.8 um pitch, 25 for
+each rail as sign-off counts them, running north to south over the whole
+block. The chip
 connects them from its own M9 or from bumps above them. Inside the block
 the grid runs on M1 and M2 rails, M5 and M6 straps at a 2.7 um pitch, M7
 at 5.4 um and M8 at 10.8 um, and the macros are crossed by M5 and M6
