@@ -114,7 +114,13 @@ the 16 scan chains shift, the SLVT share is 7.5%, every data port runs at
 1.000 beats a cycle, and every XOR and XNOR arc is timed at both corners.
 
 A second build of the same commits in ``build/pnr`` gave a netlist and
-DEF equal byte for byte to r09's.
+DEF equal byte for byte to r09's. A build of commit 8a3de87 from a clean
+checkout (``make synth final gds``) gave the synthesized netlist, the
+routed netlist and the DEF of r09 byte for byte (MD5 ``3080a4fb...`` for
+``final.v``, ``14ec5b4d...`` for ``final.def``), and a GDS of the same
+size that differs only in the time stamps of its 314 structures. ``make
+checks eqcheck-routed`` then passed on that build, as did the layout
+check (``make util_routed``).
 
 ``make handoff handoff-check PNR_DIR=build/r09`` built every hand-off
 view from r09 and read each back: the LEF against the GDS and netlist,
@@ -158,8 +164,9 @@ Forwarded clock
   SS on r07, although the tree was balanced: the port hung on a leaf
   through a weak ``HB1xp67`` cell into its 10 fF load. The ECO stage now
   drives the port with a ``BUFx4f`` cell and taps it from the tree net
-  that brings it nearest the mean. On r09 the difference is +8.8 ps at SS and +4.4 ps at FF in both functional
-modes, against the port registers' spread of 17.8 ps and 14.1 ps.
+  that brings it nearest the mean. On r09 the difference is +8.8 ps at
+  SS and +4.4 ps at FF in both functional modes, against the port
+  registers' spread of 17.8 ps and 14.1 ps.
 
 Clock mux
   The clock mux stimulus on the routed netlist of r07 stopped the core
@@ -233,11 +240,38 @@ own hold requirement.
 These hold paths rest on the macro's typical-only view and are
 estimates.
 
+Release run
+===========
+
+The release run of the sign-off command was made on r09 from a clean
+clone of commit 8a3de87 (``signoff run signoff/lre.toml -D
+layout=build/r09 --release``). It holds the release bars: nothing may be
+open, and every figure must match ``runs/signoff.csv`` within its
+tolerance. The verdict was **SIGNOFF PASS**, and all 27 recorded figures
+matched. It took 3 hours 9 minutes, 31 minutes more than the record run,
+because the clean-checkout build ran beside it. The last lines of its
+log:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6836 s
+   PASS  exceptions   3 of 3 items passed, 11326 s
+   PASS  clocks       21 of 21 items passed, 11329 s
+   PASS  constrained  26 of 26 items passed, 11329 s
+   PASS  sdc          32 of 32 items passed, 11333 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS lre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run or not judged
 =====================
 
-The ``--release`` run was not made. DRC ran on the 101 windows that
-sign-off draws, not the whole die. The kit has no antenna rules, so the
-antenna group had nothing to judge. Equivalence rests on random cycles
-for 321 of 63,043 compare points. The walker property is never evaluated
-with a record and the tail on opposite sides of the 32-bit wrap.
+DRC ran on the 101 windows that sign-off draws, not the whole die. The
+kit has no antenna rules, so the antenna group had nothing to judge.
+Equivalence rests on random cycles for 321 of 63,043 compare points.
+The walker property is never evaluated with a record and the tail on
+opposite sides of the 32-bit wrap. ``make signoff`` was not run as one
+command from the clean checkout: its build and its own checks were, and
+the sign-off command ran on r09's files, which that build matched.

@@ -59,6 +59,7 @@ build folder, with the ECO stage's hold margin of 12 ps and its first
 ``core_clk_out`` tap; sign-off judged its timing groups alone
 (``--only``), the four timing-audit groups for the first time, and all
 passed. Run r09 is the closing layout, from the RTL with the mended
-clock mux, and its whole sign-off run passed; its record is
+clock mux, and its whole sign-off runs passed, with ``--record`` and
+then with ``--release`` (release 1.0); its record is
 ``r09_closing.rst``. From r08 on, overflow is the tracks left over at
 the end of global routing, which detailed routing resolved.
