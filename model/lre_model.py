@@ -44,6 +44,11 @@ def advance(seq, count=1):
     return (seq + count) & MASK32
 
 
+def is_between(low, seq, high):
+    """True when seq lies in [low, high) taken modulo 2^32."""
+    return distance(low, seq) < distance(low, high)
+
+
 # ==================================================================
 # SEC-DED code
 # ==================================================================
@@ -890,7 +895,7 @@ class Engine:
             moved = distance(self.saved_head, self.head)
             log_full = distance(self.saved_head, self.tail) >= self.log_size
             if moved and (moved >= CHECKPOINT_DISTANCE or log_full):
-                self.checkpoint = (self.head, self.superseding_max)
+                self._take_checkpoint()
         if self.checkpoint is None or self.checkpoint_issued:
             return
 
@@ -900,6 +905,16 @@ class Engine:
         if superseding is not None and not is_older(superseding, self.header_next):
             return
         self._write_checkpoint(head)
+
+    def _take_checkpoint(self):
+        # Drop a kept number once its header has been accepted, since it can
+        # no longer hold a checkpoint back. Kept longer, it would age to half
+        # the number space, where the modular compare reads it as not yet
+        # accepted and the checkpoint would never be issued.
+        superseding = self.superseding_max
+        if superseding is not None and not is_between(self.header_next, superseding, self.tail):
+            superseding = self.superseding_max = None
+        self.checkpoint = (self.head, superseding)
 
     def _write_checkpoint(self, head):
         line, ecc = header_line(MARKER_CHECKPOINT, 0, head, 0)

@@ -11,10 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lre_model import (  # noqa: E402
     CLEAN, COLUMNS, CORRECTED, UNCORRECTABLE, IRQ_CRC, IRQ_POISON, IRQ_RECOVERY,
-    MARKER_CHECKPOINT, MARKER_NOOP, MARKER_RECORD, REGISTERS, Engine, HostRequest, Media,
-    ModelError, Table, check_byte, crc32c, decode_line, decode_word, drain, encode_line,
-    header_line, home_data, line_value, open_engine, parse_header, poison_byte, power_cycle,
-    read_request, record_crc, split_line, write_request)
+    MARKER_CHECKPOINT, MARKER_NOOP, MARKER_RECORD, OPEN, REGISTERS, Command, Engine, HostRequest,
+    Media, ModelError, Table, advance, check_byte, crc32c, decode_line, decode_word, distance, drain,
+    encode_line, header_line, home_data, is_older, line_value, open_engine, parse_header,
+    poison_byte, power_cycle, read_request, record_crc, split_line, write_request)
 
 LOG_BASE = 0x1000000
 
@@ -674,6 +674,353 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(engine.ahb_transfer(REGISTERS["PACE"]), ("OKAY", 0x1234))
         self.assertEqual(engine.ahb_transfer(0x100, True, 5), ("OKAY", 0))
         self.assertEqual(engine.ahb_transfer(0x100), ("OKAY", 0))
+
+
+# ==================================================================
+# Sequence number wrap
+# ==================================================================
+
+def wrapped_engine(tail, media=None, log_size_code=9, pace=0):
+    # A walk over an empty log ends at LOG_HEAD, so the tail opens LOG_SIZE past it.
+    engine = Engine(media)
+    log_head = tail - (1 << log_size_code) & 0xFFFFFFFF
+    open_engine(engine, log_size_code=log_size_code, log_head=log_head, pace=pace)
+    return engine
+
+
+def log_writes(engine, writes, limit=20000):
+    engine.host_queue.extend(write_request(line, value) for line, value in writes)
+    engine.run_until(lambda: not engine.host_queue and engine.header_next == engine.tail, limit)
+
+
+def registers(engine, *names):
+    return tuple(engine.reg_read(REGISTERS[name]) for name in names)
+
+
+class WrapTest(unittest.TestCase):
+
+    def test_compare_and_difference(self):
+        self.assertEqual(distance(0xFFFFFFF0, 0x00000005), 0x15)
+        self.assertEqual(distance(0x00000005, 0xFFFFFFF0), 0xFFFFFFEB)
+        self.assertTrue(is_older(0xFFFFFFF0, 0x00000005))
+        self.assertFalse(is_older(0x00000005, 0xFFFFFFF0))
+        self.assertTrue(is_older(0xFFFFFFFF, 0x00000000))
+        self.assertFalse(is_older(0x00000000, 0x00000000))
+
+        # Half the number space apart, neither number is older
+        self.assertTrue(is_older(0xFFFFFFF0, 0x7FFFFFEF))
+        self.assertFalse(is_older(0xFFFFFFF0, 0x7FFFFFF0))
+        self.assertFalse(is_older(0x7FFFFFF0, 0xFFFFFFF0))
+
+        self.assertEqual(advance(0xFFFFFFFF), 0x00000000)
+        self.assertEqual(advance(0xFFFFFF80, 512), 0x00000180)
+        self.assertEqual(advance(0xFFFFFE00, 512), 0x00000000)
+
+    def test_record_superseded_across_wrap(self):
+        engine = wrapped_engine(0xFFFFFFF0)
+        line_a = 0x700
+        fillers = [(0x701 + number, line_value(number + 10)) for number in range(20)]
+        log_writes(engine, [(line_a, line_value(1))] + fillers + [(line_a, line_value(2))])
+        engine.host_queue.append(read_request(line_a, 1))
+        engine.run_until(lambda: engine.host_returns, 200)
+
+        # Record 0xFFFFFFF0 is in slot 496 and record 5 in slot 5
+        self.assertEqual(engine.table.lookup(line_a), (0, 0x00000005))
+        self.assertEqual([(command.seq, command.line) for command in headers(engine, "header")
+                          if command.home == line_a],
+                         [(0xFFFFFFF0, LOG_BASE + 0x3E0), (0x00000005, LOG_BASE + 0xA)])
+        self.assertEqual(engine.host_returns[0][:2], (1, line_value(2)))
+        self.assertEqual(registers(engine, "HEAD", "TAIL"), (0xFFFFFFF0, 0x00000006))
+
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        engine.run_until(lambda: engine.head != 0xFFFFFFF0, 200)
+        self.assertEqual(engine.superseding_max, 0x00000005)
+        drain(engine, 5000)
+        self.assertEqual(engine.stats["superseded"], 1)
+        self.assertEqual(home_data(engine, line_a)[0], line_value(2))
+        self.assertEqual(engine.table.entries(), {})
+        self.assertEqual(registers(engine, "HEAD", "TAIL"), (0x00000006, 0x00000006))
+        self.assertTrue(engine.reg_read(REGISTERS["STATUS"]) & 0x4)
+
+    def test_highest_superseding_across_wrap(self):
+        # A is superseded below the wrap, B above it and C below it again,
+        # so the kept number must stay at B's.
+        engine = wrapped_engine(0xFFFFFFF0)
+        line_a, line_b, line_c = 0x710, 0x711, 0x712
+        fillers = [(0x720 + number, line_value(number + 20)) for number in range(14)]
+        writes = ([(line_a, line_value(1)), (line_b, line_value(2)), (line_c, line_value(3))]
+                  + fillers[:9] + [(line_a, line_value(4)), (line_c, line_value(5))]
+                  + fillers[9:] + [(line_b, line_value(6))])
+        log_writes(engine, writes)
+        self.assertEqual(engine.tail, 0x00000004)
+        self.assertEqual(engine.table.lookup(line_a)[1], 0xFFFFFFFC)
+        self.assertEqual(engine.table.lookup(line_c)[1], 0xFFFFFFFD)
+        self.assertEqual(engine.table.lookup(line_b)[1], 0x00000003)
+
+        engine.reg_write(REGISTERS["PACE"], 0x4000)
+        kept = []
+        for head in (0xFFFFFFF1, 0xFFFFFFF2, 0xFFFFFFF3):
+            engine.run_until(lambda: engine.head == head, 200)
+            kept.append(engine.superseding_max)
+        self.assertEqual(kept, [0xFFFFFFFC, 0x00000003, 0x00000003])
+        drain(engine, 5000)
+        self.assertEqual(engine.stats["superseded"], 3)
+        for line, number in ((line_a, 4), (line_b, 6), (line_c, 5)):
+            self.assertEqual(home_data(engine, line)[0], line_value(number))
+
+    def test_superseding_number_just_below_zero_tail(self):
+        engine = wrapped_engine(0xFFFFFFFE)
+        line = 0x730
+        log_writes(engine, [(line, line_value(1)), (line, line_value(2))])
+        self.assertEqual(registers(engine, "TAIL"), (0x00000000,))
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        engine.run_until(lambda: engine.head == 0xFFFFFFFF, 200)
+        self.assertEqual(engine.superseding_max, 0xFFFFFFFF)
+        drain(engine, 5000)
+        self.assertEqual(home_data(engine, line)[0], line_value(2))
+        self.assertEqual(registers(engine, "HEAD", "TAIL"), (0x00000000, 0x00000000))
+
+    def test_back_to_back_writes_across_zero(self):
+        engine = wrapped_engine(0xFFFFFFFE)
+        line = 0x740
+        log_writes(engine, [(line, line_value(number)) for number in (1, 2, 3)])
+        engine.host_queue.append(read_request(line, 4))
+        engine.run_until(lambda: engine.host_returns, 200)
+
+        # The newest write holds the entry, so the read goes to record 0's data line
+        self.assertEqual(engine.table.lookup(line), (0, 0x00000000))
+        reads = [command.line for command in engine.media.accepted
+                 if command.kind == "read" and command.tag == 4]
+        self.assertEqual(reads, [LOG_BASE + 1])
+        self.assertEqual(engine.host_returns[0][:2], (4, line_value(3)))
+
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        drain(engine, 5000)
+        self.assertEqual(engine.superseding_max, 0x00000000)
+        self.assertEqual(engine.stats["superseded"], 2)
+        self.assertEqual(engine.stats["replayed"], 1)
+        self.assertEqual(home_data(engine, line)[0], line_value(3))
+        self.assertEqual(engine.table.entries(), {})
+
+    def test_checkpoint_waits_for_header_across_wrap(self):
+        # 64 records below the wrap are superseded by writes on both sides of
+        # it whose headers the media has not yet accepted.
+        engine = wrapped_engine(0xFFFFFF80)
+        lines = [0xA00 + number for number in range(64)]
+        log_writes(engine, [(line, line_value(number + 1)) for number, line in enumerate(lines)])
+        self.assertEqual(engine.header_next, 0xFFFFFFC0)
+        engine.media.ready = lambda cycle: False
+        newer = [(line, line_value(number + 100)) for number, line in enumerate(lines)]
+        fillers = [(0xA80 + number, line_value(number + 200)) for number in range(32)]
+        engine.host_queue.extend(write_request(line, value)
+                                 for line, value in newer[:32] + fillers + newer[32:])
+        engine.run_until(lambda: not engine.host_queue, 500)
+        self.assertEqual(engine.tail, 0x00000020)
+
+        engine.reg_write(REGISTERS["PACE"], 0xFFFF)
+        engine.run_until(lambda: engine.head == 0xFFFFFFC0, 500)
+        engine.run(5)
+        self.assertEqual(engine.stats["superseded"], 64)
+        self.assertEqual(engine.checkpoint, (0xFFFFFFC0, 0x0000001F))
+        self.assertFalse(engine.checkpoint_issued)
+
+        engine.media.ready = lambda cycle: True
+        drain(engine, 20000)
+        accepted = [(command.kind, command.seq) for command in engine.media.accepted]
+        self.assertLess(accepted.index(("header", 0x0000001F)),
+                        accepted.index(("checkpoint", 0xFFFFFFC0)))
+
+        # The next checkpoint is due at once, since the head has moved on meanwhile
+        self.assertEqual([seq for kind, seq in accepted if kind == "checkpoint"],
+                         [0xFFFFFF80, 0xFFFFFFC0, 0x0000001F])
+        self.assertEqual(registers(engine, "SAVED_HEAD", "HEAD"), (0x0000001F, 0x00000020))
+        for line, value in newer + fillers:
+            self.assertEqual(home_data(engine, line)[0], value)
+
+    def test_stale_superseding_number_does_not_hold_checkpoint(self):
+        # The kept number is set as if a record had been superseded 2^31
+        # numbers before the tail with none since, which the modular compare
+        # alone reads as not yet accepted.
+        for tail, kept in ((0xFFFFFFF0, 0x7FFFFFF0), (0x90000000, 0x10000000)):
+            with self.subTest(tail=tail):
+                engine = wrapped_engine(tail)
+                engine.superseding_max = kept
+                line = 0x780
+                writes = [(line, line_value(1)), (line, line_value(2))]
+                writes += [(0x781 + number, line_value(number + 3)) for number in range(62)]
+                log_writes(engine, writes)
+                engine.reg_write(REGISTERS["PACE"], 0x8000)
+                drain(engine, 20000)
+                head = tail + 64 & 0xFFFFFFFF
+                self.assertEqual(engine.stats["superseded"], 1)
+                self.assertEqual(registers(engine, "SAVED_HEAD", "HEAD", "TAIL"), (head, head, head))
+                checkpoint = parse_header(home_data(engine, LOG_BASE + 2 * 512)[0])
+                self.assertEqual((checkpoint.marker, checkpoint.seq), (MARKER_CHECKPOINT, head))
+
+    def test_log_window_across_wrap(self):
+        # Saved head below the wrap, saved head + LOG_SIZE above it
+        engine = wrapped_engine(0xFFFFFF00, pace=0x8000)
+        log_writes(engine, [(number, line_value(number + 1)) for number in range(10)])
+        drain(engine, 5000)
+        engine.reg_write(REGISTERS["PACE"], 0)
+        self.assertEqual(registers(engine, "SAVED_HEAD", "HEAD"), (0xFFFFFF00, 0xFFFFFF0A))
+
+        for number in range(10, 600):
+            engine.host_queue.append(write_request(number, line_value(number + 1)))
+        engine.run_until(lambda: engine.checkpoint is not None, 5000)
+        self.assertEqual(engine.tail, 0x00000100)
+        self.assertEqual(engine.checkpoint, (0xFFFFFF0A, None))
+        engine.run_until(lambda: engine.saved_head != 0xFFFFFF00, 5000)
+        self.assertEqual(engine.saved_head, 0xFFFFFF0A)
+        engine.run(100)
+        self.assertEqual(registers(engine, "SAVED_HEAD", "HEAD", "TAIL"),
+                         (0xFFFFFF0A, 0xFFFFFF0A, 0x0000010A))
+        self.assertFalse(engine.fg_req_ready())
+        self.assertEqual(len(engine.host_queue), 590 - 512)
+
+        # The model's own check of a log write takes the same window
+        engine._check_log_write(Command(True, 0, "header", seq=0x00000109))
+        self.assertRaises(ModelError, engine._check_log_write,
+                          Command(True, 0, "header", seq=0x0000010A))
+
+    def test_walk_queue_limit_across_wrap(self):
+        engine = wrapped_engine(0xFFFFFF00, log_size_code=10)
+        for number in range(513):
+            engine.host_queue.append(write_request(number, line_value(number + 1)))
+        engine.run(3000)
+        self.assertEqual(registers(engine, "HEAD", "TAIL"), (0xFFFFFF00, 0x00000100))
+        self.assertFalse(engine.fg_req_ready())
+        self.assertEqual(len(engine.host_queue), 1)
+
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        drain(engine, 20000)
+        self.assertEqual(home_data(engine, 512)[0], line_value(513))
+        self.assertEqual(registers(engine, "HEAD", "TAIL"), (0x00000101, 0x00000101))
+
+    def test_recovery_from_saved_head_below_wrap(self):
+        media = Media(hold_writes=True)
+        engine = wrapped_engine(0xFFFFFFF8, media)
+        media.settle()
+        values = [(0xB00 + number, line_value(number + 1)) for number in range(16)]
+        log_writes(engine, values)
+        power_cycle(engine, lost=lambda command: command.kind == "data" and command.seq == 5)
+
+        open_engine(engine)
+        self.assertTrue(engine.reg_read(REGISTERS["STATUS"]) & 0x10)
+        self.assertEqual(registers(engine, "RECOVERY_END", "HEAD", "TAIL", "SAVED_HEAD"),
+                         (0x00000005, 0x00000205, 0x00000205, 0x00000205))
+        self.assertEqual(engine.stats["recovered"], 13)
+        for line, value in values[:13]:
+            self.assertEqual(home_data(engine, line), (value, [CLEAN] * 4))
+        for line, _ in values[13:]:
+            self.assertEqual(home_data(engine, line)[0], 0)
+
+    def test_line_buffer_window_across_wrap(self):
+        engine = wrapped_engine(0xFFFFFF80, Media(return_latency=300))
+        values = [(0xD00 + number, line_value(number + 1)) for number in range(300)]
+        log_writes(engine, values)
+        engine.reg_write(REGISTERS["PACE"], 0xFFFF)
+        ahead = 0
+        for _ in range(20000):
+            if engine.idle():
+                break
+            engine.step()
+            ahead = max(ahead, engine.taken - engine.head & 0xFFFFFFFF)
+        self.assertTrue(engine.idle())
+        self.assertEqual(ahead, 128)
+        self.assertEqual(engine.crc_errors, 0)
+        for line, value in values:
+            self.assertEqual(home_data(engine, line), (value, [CLEAN] * 4))
+
+    def test_recovery_window_across_wrap(self):
+        engine = wrapped_engine(0xFFFFFF80, Media(return_latency=300))
+        values = [(0xD00 + number, line_value(number + 1)) for number in range(300)]
+        log_writes(engine, values)
+        power_cycle(engine)
+        engine.reg_write(REGISTERS["LOG_BASE_LO"], LOG_BASE)
+        engine.reg_write(REGISTERS["CTRL"], 1)
+        ahead = 0
+        while engine.state != OPEN and engine.cycle < 40000:
+            engine.step()
+            recovery = engine.recovery
+            if recovery and recovery["next_read"] is not None:
+                ahead = max(ahead, recovery["next_read"] - recovery["expected"] & 0xFFFFFFFF)
+        self.assertEqual(engine.state, OPEN)
+        self.assertEqual(ahead, 128)
+        self.assertEqual(registers(engine, "RECOVERY_END", "TAIL"), (0x000000AC, 0x000002AC))
+        for line, value in values:
+            self.assertEqual(home_data(engine, line)[0], value)
+
+    def test_recovery_end_and_new_tail_across_wrap(self):
+        cases = [(9, 0xFFFFFF80, 0x00000180), (9, 0xFFFFFE00, 0x00000000),
+                 (20, 0xFFF80000, 0x00080000), (20, 0xFFFFFFFF, 0x000FFFFF)]
+        for code, end, tail in cases:
+            with self.subTest(code=code, end=end):
+                engine = Engine()
+                open_engine(engine, log_size_code=code, log_head=end)
+                self.assertEqual(registers(engine, "RECOVERY_END", "HEAD", "TAIL", "SAVED_HEAD"),
+                                 (end, tail, tail, tail))
+                checkpoint_line = LOG_BASE + 2 * (1 << code)
+                checkpoint = parse_header(home_data(engine, checkpoint_line)[0])
+                self.assertEqual((checkpoint.marker, checkpoint.seq), (MARKER_CHECKPOINT, tail))
+                self.assertTrue(checkpoint.crc_matches(0))
+
+                log_writes(engine, [(0xC00, line_value(1))])
+                header = headers(engine, "header")[0]
+                self.assertEqual((header.seq, header.line), (tail, LOG_BASE + 2 * (end % (1 << code))))
+
+    def test_renumbering_across_wrap_keeps_discarded_record_stale(self):
+        # Record e = 0xFFFFFF80 is torn and e + 1 is complete. The new tail
+        # e + 512 lies above the wrap, and e + 1 must stay stale.
+        media = Media(hold_writes=True)
+        engine = wrapped_engine(0xFFFFFF80, media)
+        media.settle()
+        line_a, line_b = 0x40, 0x41
+        log_writes(engine, [(line_a, line_value(1)), (line_b, line_value(2))])
+        power_cycle(engine, lost=lambda command: command.kind == "data" and command.seq == 0xFFFFFF80)
+        open_engine(engine)
+        self.assertEqual(registers(engine, "RECOVERY_END", "TAIL", "SAVED_HEAD"),
+                         (0xFFFFFF80, 0x00000180, 0x00000180))
+        self.assertEqual(home_data(engine, line_b)[0], 0)
+        media.settle()
+
+        log_writes(engine, [(line_b, line_value(3))])
+        self.assertEqual(headers(engine, "header")[-1].line, LOG_BASE + 0x300)
+        power_cycle(engine)
+        open_engine(engine)
+        self.assertEqual(home_data(engine, line_b)[0], line_value(3))
+        self.assertEqual(registers(engine, "RECOVERY_END", "TAIL"), (0x00000181, 0x00000381))
+
+    def test_stale_record_ends_log_after_number_wrap(self):
+        engine = wrapped_engine(0xFFFFFE80, pace=0x3000)
+        latest = {}
+        for number in range(700):
+            line = 0x600 + number % 50
+            latest[line] = line_value(number + 1)
+            engine.host_queue.append(write_request(line, latest[line]))
+        engine.run_until(lambda: not engine.host_queue and not engine.host_commands, 20000)
+        self.assertEqual(engine.tail, 0x0000013C)
+        self.assertTrue(0 < engine.tail - engine.head & 0xFFFFFFFF < 512)
+
+        # Slot 0x13C still holds record 0xFFFFFF3C from the lap before
+        power_cycle(engine)
+        open_engine(engine)
+        self.assertEqual(registers(engine, "RECOVERY_END", "TAIL"), (0x0000013C, 0x0000033C))
+        for line, value in latest.items():
+            self.assertEqual(home_data(engine, line)[0], value)
+
+    def test_crc_error_sequence_across_wrap(self):
+        engine = wrapped_engine(0xFFFFFFFF)
+        log_writes(engine, [(0x900, line_value(1)), (0x901, line_value(2))])
+        engine.media.flip(log_line(0xFFFFFFFF, 1), data_bits=[65, 66])
+        engine.media.flip(log_line(0x00000000, 1), data_bits=[1, 2])
+        engine.reg_write(REGISTERS["PACE"], 0x8000)
+        engine.run_until(lambda: engine.crc_errors == 1, 500)
+        self.assertEqual(registers(engine, "CRC_ERR_SEQ", "CRC_ERR_ADDR_LO"), (0xFFFFFFFF, 0x900))
+        drain(engine, 5000)
+        self.assertEqual(registers(engine, "CRC_ERRORS", "CRC_ERR_SEQ", "CRC_ERR_ADDR_LO"),
+                         (2, 0x00000000, 0x901))
+        self.assertEqual(home_data(engine, 0x901)[1], [UNCORRECTABLE] * 4)
 
 
 if __name__ == "__main__":
