@@ -56,26 +56,62 @@ of the tail at the end of recovery. A power failure may also leave one
 log header uncorrectable, which makes a recovery end early with complete
 records behind it.
 
+Sequence numbers wrap, and every compare of two numbers is the modular
+one of the log replay engine specification, section 2.2. This covers
+the log room below saved head plus ``LOG_SIZE``, the walker's window,
+the newer-than test of the superseding maximum, the checkpoint's wait,
+the expected number of the recovery walk and the renumbered tail
+``e + LOG_SIZE``. The fresh log starts at ``LOG_HEAD`` = 5, so the first
+records already lie on both sides of the wrap.
+
 2.2 Size
 --------
 
-The table below gives the sizes of the model.
+The table below gives the sizes of the model. The run ``messages_laps``
+takes six host writes.
 
 ====================================  ===========  ==============
 Parameter                             Model        Design
 ====================================  ===========  ==============
 lines on the shared index             2            2^23 per index
 ``LOG_SIZE`` (records)                2            512 to 2^20
-host writes in a run                  3            unbounded
+host writes in a run                  4            unbounded
 host reads outstanding                1            256
-power failures in a run               2            unbounded
+power failures in a run               3            unbounded
 uncorrectable log headers in a run    1            unbounded
 walker records in flight              2            128
 conflict queue                        3            8
-sequence numbers                      0 to 15      32 bits
+sequence number width                 3 bits       32 bits
 ====================================  ===========  ==============
 
-2.3 Checks
+2.3 Sequence number width
+-------------------------
+
+A modular compare is exact only while the two numbers lie less than half
+the number space apart. Every number that the model compares lies between
+one below the saved head and the saved head plus ``LOG_SIZE``. The tail
+is at most ``LOG_SIZE`` ahead of the saved head, the walker's window lies
+inside the log's, the superseding number and the checkpoint's wait lie
+between one below the head and the tail (section 5.3), and a recovery
+ends at most ``LOG_SIZE`` past the checkpoint it started from. The window
+is therefore four numbers wide and no two numbers in it are more than
+three apart.
+
+At two bits, half the space is two numbers, and a tail that is
+``LOG_SIZE`` ahead of the saved head already reads as behind it. At three
+bits, half the space is four, above every distance in the window, so
+three bits is the narrowest width at which every compare is exact. The
+design's window (``LOG_SIZE`` of at most 2^20 and the 512-entry walk
+queue) lies far below 2^31 in the same way.
+
+A stale record comes round to its slot's expected number again after
+``2^width / LOG_SIZE`` recoveries in which its slot is not written, the
+limit stated in the log replay engine specification, section 2.3. That is
+four recoveries in the model, so a run takes at most three power
+failures. With four, the model takes such a record and reports
+"recovery took a record that an earlier recovery discarded".
+
+2.4 Checks
 ----------
 
 The message model checks the following.
@@ -84,16 +120,25 @@ The message model checks the following.
   was taken before it, from the log or from home.
 - At the end of every recovery without a media error, each line holds the
   newest write whose header the media accepted.
-- No recovery takes a record that an earlier recovery discarded.
-- A replay lookup never finds the entry of another line, and the normal
-  walk never reads a record that fails its checks.
+- No recovery takes a record that was on the media when an earlier
+  recovery's checkpoint was accepted, since the renumbered tail makes
+  every such record stale.
+- A replay lookup never finds the entry of another line or an entry
+  older than its record, and the normal walk never reads a record that
+  fails its checks.
 - Log headers reach the media in record order.
 - From every state the engine can drain, with no request waiting and the
   head at the tail (a Rumur liveness property). The main run can reach
   this through a power failure, so a second run without power failures
   checks progress alone.
 
-2.4 Left out
+Covers, which fail the run when no state reaches them, show that the
+wrap is exercised: records live on both sides of the wrap, a recovery
+walk takes a record across it, and the saved head comes round to its
+first value again ``LAPS`` times (once in ``messages``, twice in
+``messages_laps``, once without power failures in ``messages_progress``).
+
+2.5 Left out
 ------------
 
 The model leaves out the pipeline timing, which the pipeline model
@@ -103,6 +148,14 @@ with one command. Lines on other indices, the line buffer's slot reuse,
 SEC-DED and CRC arithmetic, poison and the register port are not
 modelled. Durability is not checked in a recovery that met a media error,
 since the log then legitimately ends early.
+
+The host writes are bounded, so the numbers wrap a limited number of
+times. Runs with the drain check cover one lap of the saved head, and
+``messages_laps`` covers two laps without it, because the drain proof at
+six writes runs past five minutes. A third lap, and a lap with more than
+three power failures (section 2.3), are not checked. The model's window
+is two records, so distances that only a larger log or walk queue
+produces are not reached.
 
 3 Pipeline model
 ================
@@ -197,31 +250,37 @@ walker by a stream of foreground lookups to one slice.
 ``make model`` builds and runs the models below one after another, on
 four threads with a limit of 300 s for each. A copy with one switch or
 size changed must fail with the named message, so every kind of check is
-seen to fail once. The figures are from the verifier and leave out the
-compile time, which adds about 10 s per run.
+seen to fail once. The figures are from the verifier in one run of
+``make model`` and leave out the compile time, which adds about 10 s per
+run.
 
-=============================  ==========================================  ===================  =========  ======
-Run                            Change                                      Result               States     Time
-=============================  ==========================================  ===================  =========  ======
-messages                       none                                        pass                 557,688    3 s
-messages_progress              no power failure                            pass                 37,236     1 s
-messages_no_renumber           tail set to ``e`` after recovery            discarded record     268,320    1 s
+=============================  ==========================================  ===================  ==========  ======
+Run                            Change                                      Result               States      Time
+=============================  ==========================================  ===================  ==========  ======
+messages                       none                                        pass                 3,825,000   59 s
+messages_laps                  six writes, two laps, no drain check        pass                 23,831,170  180 s
+messages_progress              no power failure, six writes                pass                 686,232     10 s
+messages_no_renumber           tail set to ``e`` after recovery            discarded record     1,720,884   12 s
                                                                            taken
-messages_no_checkpoint_wait    checkpoint does not wait for header ``m``   accepted write lost  564,332    1 s
-messages_no_noop               conflict leaves a hole, no power failure    liveness violated    21,408     1 s
-slice_pipe                     none                                        pass                 1,917,540  52 s
-slice_pipe_progress            five requests, liveness                     pass                 396,622    99 s
-slice_pipe_no_bypass_clear     no S3 bypass, writes to A only              clear erased a       1,105      1 s
+messages_no_checkpoint_wait    checkpoint does not wait for header ``m``   accepted write lost  687,267     5 s
+messages_no_noop               conflict leaves a hole, no power failure,   liveness violated    51,914      1 s
+                               no lap cover
+messages_stale_limit           superseding number not raised at the        deadlock             89,240      1 s
+                               checkpoint, no power failure
+messages_plain_superseding     plain compare for the superseding maximum   accepted write lost  3,784,404   27 s
+slice_pipe                     none                                        pass                 1,917,540   62 s
+slice_pipe_progress            five requests, liveness                     pass                 396,622     106 s
+slice_pipe_no_bypass_clear     no S3 bypass, writes to A only              clear erased a       1,105       0 s
                                                                            newer write
-slice_pipe_no_bypass_write     no S3 bypass, four requests                 write over a live    34,924     1 s
+slice_pipe_no_bypass_write     no S3 bypass, four requests                 write over a live    34,109      1 s
                                                                            entry
-slice_pipe_list_at_push        blocked list loaded at edge 5, four         read of stale home   34,315     1 s
+slice_pipe_list_at_push        blocked list loaded at edge 5, four         read of stale home   44,991      2 s
                                requests
-slice_pipe_reserve_four        conflict queue reserve of four              queue overflow       1,044,588  26 s
-=============================  ==========================================  ===================  =========  ======
+slice_pipe_reserve_four        conflict queue reserve of four              queue overflow       908,355     24 s
+=============================  ==========================================  ===================  ==========  ======
 
-A message run with four host writes also passes, with 2,404,622 states
-in 17 s. It is not part of ``make model``.
+The copy without no-op records cannot complete a lap, because the first
+hole stops the walk, so its lap cover is set to zero laps.
 
 5 Findings and decisions
 ========================
@@ -272,6 +331,52 @@ them as follows. Each is needed for the checks to pass.
   the edge (section 5.1).
 - A command accepted by the media port is persistent, and commands to
   one line execute in acceptance order.
+- At each checkpoint the highest superseding number is raised to the
+  number before the head when it is older (section 5.3).
+
+5.3 Superseding number across the wrap
+--------------------------------------
+
+The message model found a deadlock at the wrap of the sequence numbers.
+The highest superseding number ``m`` is set to ``e + LOG_SIZE - 1`` at the
+end of a recovery and is raised only when a skipped record's entry is
+newer than it. When more than half the number space passes without such
+a skip, ``m`` reads as newer than every header, so the checkpoint waits
+for ever for header ``m``. The tail then stops at saved head plus
+``LOG_SIZE``, and ``fg_req_ready`` stays low until the next core reset. A
+later skip cannot raise ``m`` again, because its entry also reads as
+older than ``m``.
+
+In the model this takes four records. The shortest trace, from
+``messages_stale_limit``, is:
+
+1. The recovery on the fresh log ends at 5, so the tail, head and saved
+   head are 7 and ``m`` is 6.
+2. Write B takes record 7. Write A meets the conflict and leaves no-op
+   record 0, and a read of A waits behind it as blocked.
+3. Record 7 is replayed and its clear is effective, so the head moves to
+   0. A checkpoint of head 0 waits for header 6, the headers up to 0 are
+   accepted, and the checkpoint is accepted with saved head 0.
+4. The retry of A takes record 1, and its header is accepted, so the next
+   number to commit is 2. A checkpoint of head 1 waits for header 6, and
+   2 is four numbers past 6, which reads as older.
+5. Record 1 is replayed and the head moves to 2. The tail is at saved
+   head plus ``LOG_SIZE``, so the read of A can never be retried.
+
+In the design the same state is reached once 2^31 records follow a
+recovery, or the last skip that raised ``m``, with no replay lookup
+finding a superseded record. A stream of writes to lines that are not
+written again before they are replayed does this. The rule that follows
+is now part of the log replay engine specification, section 6.4, but
+the walker as built keeps ``m`` unchanged from one checkpoint to the
+next, so the design meets this deadlock. It is an open fault, listed in
+``signoff/pending`` as ``walker_superseding_age``.
+
+The model raises ``m`` to ``h - 1`` when a checkpoint of head ``h`` is
+taken and ``m`` is not newer than ``h - 1``. A number below the head is
+already accepted, so this never delays a checkpoint, and it keeps ``m``
+between one below the head and the tail (section 2.3). Every run
+passes with this rule.
 
 6 Test cases
 ============
@@ -330,6 +435,16 @@ covers the case.
        A=w, B=y and C. Recovery passes over the no-op record and ends at
        the first unwritten record.
      - ``recovery``
+   * - TC-M4 superseding number across the wrap
+     - ``CTRL.START`` on an empty log. With ``PACE`` at 65535, write
+       2^31 + ``LOG_SIZE`` records to distinct lines, each written once,
+       so that no replay lookup finds a superseded record. Then write A
+       and read A.
+     - ``HEAD`` and the checkpoint's saved head keep moving past 2^31
+       records after the recovery, ``fg_req_ready`` returns high, and the
+       read of A returns the written data.
+     - not run at the ports; ``make walker-age`` forces the aged number
+       in the ``conflicts`` run and fails on the design
    * - TC-P1 clear one cycle behind a write
      - Write A=x and let the walker replay it, holding ``mem_cmd_ready``
        low while its home write is offered. Write A=w, then accept the

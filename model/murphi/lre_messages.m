@@ -8,21 +8,28 @@
 
 const
   LOG_SIZE       : 2;
-  SEQ_MAX        : 15;
-  WRITES         : 3;
-  FAILURES       : 2;
+  SEQ_SPACE      : 8;   -- three-bit sequence numbers
+  LOG_HEAD       : 5;
+  WRITES         : 4;
+  FAILURES       : 3;
   MEDIA_ERRORS   : 1;
   WINDOW         : 2;
   STREAM_DEPTH   : 4;
   QUEUE_DEPTH    : 3;
   WALKER_DEPTH   : 2;
   RETURN_SLOTS   : 3;
+  LAPS           : 1;
+
+  -- the drain proof is slow at six writes, so the longest run omits it
+  PROGRESS       : true;
 
   -- Every switch is true in the specified design. make model also
   -- builds copies with one switch false, and each must fail.
   RENUMBER_AT_RECOVERY : true;
   CHECKPOINT_WAITS     : true;
   NOOP_ON_CONFLICT     : true;
+  LIMIT_FOLLOWS_HEAD   : true;
+  MODULAR_SUPERSEDING  : true;
 
 -- ==================================================================
 -- Types
@@ -30,7 +37,8 @@ const
 
 type
   LineId   : 0..1;
-  SeqNum   : 0..SEQ_MAX;
+  SeqNum   : 0..SEQ_SPACE-1;
+  SeqSpan  : 0..SEQ_SPACE-1;
   SlotId   : 0..LOG_SIZE-1;
   WriteId  : 0..WRITES;
   StreamIx : 0..STREAM_DEPTH-1;
@@ -176,6 +184,7 @@ var
   newest      : array [LineId] of WriteId;
   durable     : array [LineId] of WriteId;
   epoch_error : boolean;
+  laps        : 0..LAPS;
 
 -- ==================================================================
 -- Helpers
@@ -184,6 +193,23 @@ var
 function slot_of(s : SeqNum) : SlotId;
 begin
   return s % LOG_SIZE;
+end;
+
+-- sequence arithmetic modulo the number space
+function seq_plus(s : SeqNum; k : 0..SEQ_SPACE) : SeqNum;
+begin
+  return (s + k) % SEQ_SPACE;
+end;
+
+function seq_ahead(older : SeqNum; newer : SeqNum) : SeqSpan;
+begin
+  return (newer + SEQ_SPACE - older) % SEQ_SPACE;
+end;
+
+-- b - a taken as a signed number is positive
+function seq_newer(b : SeqNum; a : SeqNum) : boolean;
+begin
+  return seq_ahead(a, b) > 0 & seq_ahead(a, b) < SEQ_SPACE / 2;
 end;
 
 procedure push(var st : Stream; c : Command);
@@ -243,6 +269,21 @@ begin
   undefine walker_fifo[walker_count];
 end;
 
+-- laps counts the times the saved head has come round to its first
+-- value again, for the covers only
+procedure save_head(s : SeqNum);
+begin
+  if checkpoint.valid & laps < LAPS then
+    if seq_ahead((LOG_HEAD + LOG_SIZE) % SEQ_SPACE, checkpoint.saved)
+       + seq_ahead(checkpoint.saved, s) >= SEQ_SPACE then
+      laps := laps + 1;
+    end;
+  end;
+  checkpoint.valid := true;
+  checkpoint.saved := s;
+  saved_head := s;
+end;
+
 procedure clear_header(var h : Header);
 begin
   undefine h;
@@ -277,7 +318,7 @@ end;
 
 function log_room() : boolean;
 begin
-  return tail < saved_head + LOG_SIZE & tail < SEQ_MAX;
+  return seq_ahead(saved_head, tail) < LOG_SIZE;
 end;
 
 procedure remove_waiting(k : QueueIx);
@@ -317,7 +358,7 @@ var
   c       : Command;
 begin
   s := tail;
-  tail := tail + 1;
+  tail := seq_plus(tail, 1);
   blocked := position > 0;
 
   if blocked | (entry.valid & entry.line != line) then
@@ -435,10 +476,11 @@ begin
   failures := 0;
   media_errors := 0;
   epoch_error := false;
+  laps := 0;
 
-  -- CTRL.START on a fresh log with LOG_HEAD = 0
+  -- CTRL.START on a fresh log, a few records below the wrap
   mode := RECOVERING;
-  recover_pos := 0;
+  recover_pos := LOG_HEAD;
   undefine recover_end;
 end;
 
@@ -497,7 +539,7 @@ end;
 
 -- take the oldest committed descriptor; the pace is free
 rule "walker take"
-  mode = OPEN & taken < committed & taken < head + WINDOW
+  mode = OPEN & seq_newer(committed, taken) & seq_ahead(head, taken) < WINDOW
   & walker_count < WALKER_DEPTH
 ==>
 var
@@ -513,7 +555,7 @@ begin
   else
     error "walker took a descriptor that is not committed";
   end;
-  taken := taken + 1;
+  taken := seq_plus(taken, 1);
 end;
 
 rule "slice decides walker request"
@@ -543,10 +585,16 @@ begin
       if !entry.valid | entry.line != descriptor[n].line then
         error "replay lookup found the entry of another line";
       end;
+      if !seq_newer(entry.seq, m.seq) then
+        error "replay lookup found an entry older than its record";
+      end;
       walk[n].state := SKIPPED;
-      if isundefined(superseding) then
-        superseding := entry.seq;
+      if MODULAR_SUPERSEDING then
+        if seq_newer(entry.seq, superseding) then
+          superseding := entry.seq;
+        end;
       elsif entry.seq > superseding then
+        -- plain compare, wrong once the numbers wrap
         superseding := entry.seq;
       end;
     end;
@@ -572,11 +620,11 @@ end;
 function home_next(var s : SeqNum) : boolean;
 begin
   for i : 0..WINDOW-1 do
-    if head + i < taken then
-      switch walk[slot_of(head + i)].state
+    if i < seq_ahead(head, taken) then
+      switch walk[slot_of(seq_plus(head, i))].state
       case NOOP_DONE, SKIPPED, HOME_SENT, CLEARING, CLEARED:
       case LOADED:
-        s := head + i;
+        s := seq_plus(head, i);
         return true;
       else
         return false;
@@ -587,7 +635,7 @@ begin
 end;
 
 rule "walker home write"
-  mode = OPEN & head < taken
+  mode = OPEN & seq_newer(taken, head)
 ==>
 var
   s : SeqNum;
@@ -605,7 +653,7 @@ begin
 end;
 
 rule "walker retire"
-  mode = OPEN & head < taken
+  mode = OPEN & seq_newer(taken, head)
   & (walk[slot_of(head)].state = NOOP_DONE | walk[slot_of(head)].state = SKIPPED
      | walk[slot_of(head)].state = CLEARED)
 ==>
@@ -613,26 +661,28 @@ begin
   walk[slot_of(head)].state := NOT_TAKEN;
   undefine walk[slot_of(head)].value;
   undefine descriptor[slot_of(head)];
-  head := head + 1;
+  head := seq_plus(head, 1);
 end;
 
--- either trigger of the checkpoint may come at any time
+-- Either trigger of the checkpoint may come at any time. A superseding
+-- number older than the head is raised to the number before it, since a
+-- number left behind by more than half the number space reads as newer
+-- than every header and the wait never ends.
 rule "walker checkpoint"
-  mode = OPEN & cp_state = CP_IDLE & head > saved_head
+  mode = OPEN & cp_state = CP_IDLE & seq_newer(head, saved_head)
 ==>
 begin
+  if LIMIT_FOLLOWS_HEAD & !seq_newer(superseding, seq_plus(head, SEQ_SPACE - 1)) then
+    superseding := seq_plus(head, SEQ_SPACE - 1);
+  end;
   cp_state := CP_WAIT;
   cp_head := head;
-  if isundefined(superseding) then
-    cp_wait := 0;
-  else
-    cp_wait := superseding;
-  end;
+  cp_wait := superseding;
 end;
 
 rule "walker checkpoint issue"
   mode = OPEN & cp_state = CP_WAIT
-  & (!CHECKPOINT_WAITS | committed > cp_wait)
+  & (!CHECKPOINT_WAITS | seq_newer(committed, cp_wait))
 ==>
 var
   c : Command;
@@ -681,7 +731,7 @@ begin
       undefine log[n].header.crc;
     end;
     if c.seq = committed then
-      committed := c.seq + 1;
+      committed := seq_plus(c.seq, 1);
     end;
   case READ_LOG:
     r.host := true;
@@ -711,9 +761,7 @@ begin
     if cp_state != CP_SENT then
       error "checkpoint accepted while none was sent";
     end;
-    checkpoint.valid := true;
-    checkpoint.saved := c.seq;
-    saved_head := c.seq;
+    save_head(c.seq);
     cp_state := CP_IDLE;
     undefine cp_head;
   end;
@@ -785,7 +833,8 @@ ruleset bad_slot : 0..LOG_SIZE do
       media_errors := media_errors + 1;
       if log[bad_slot].header.marker != MARK_NONE then
         log[bad_slot].header.bad := true;
-        if !checkpoint.valid | log[bad_slot].header.seq >= checkpoint.saved then
+        if !checkpoint.valid
+           | seq_ahead(checkpoint.saved, log[bad_slot].header.seq) < LOG_SIZE then
           epoch_error := true;
         end;
       end;
@@ -826,7 +875,7 @@ ruleset bad_slot : 0..LOG_SIZE do
     if checkpoint.valid then
       recover_pos := checkpoint.saved;
     else
-      recover_pos := 0;
+      recover_pos := LOG_HEAD;
     end;
     undefine recover_end;
   end;
@@ -849,19 +898,9 @@ begin
     if h.marker = MARK_RECORD then
       home[h.line] := d;
     end;
-    if recover_pos = SEQ_MAX then
-      error "sequence bound of the model reached";
-    end;
-    recover_pos := recover_pos + 1;
+    recover_pos := seq_plus(recover_pos, 1);
   else
     recover_end := recover_pos;
-    for i : SlotId do
-      if log[i].header.marker != MARK_NONE then
-        if log[i].header.seq >= recover_end then
-          log[i].header.discarded := true;
-        end;
-      end;
-    end;
     mode := CHECKPOINTING;
   end;
 end;
@@ -874,20 +913,21 @@ var
   t : SeqNum;
 begin
   if RENUMBER_AT_RECOVERY then
-    if recover_end + LOG_SIZE > SEQ_MAX then
-      error "sequence bound of the model reached";
-    end;
-    t := recover_end + LOG_SIZE;
+    t := seq_plus(recover_end, LOG_SIZE);
   else
     t := recover_end;
   end;
-  checkpoint.valid := true;
-  checkpoint.saved := t;
+  save_head(t);
+  for i : SlotId do
+    if log[i].header.marker != MARK_NONE then
+      log[i].header.discarded := true;
+    end;
+  end;
   tail := t;
   head := t;
   taken := t;
   committed := t;
-  saved_head := t;
+  superseding := seq_plus(t, SEQ_SPACE - 1);
 
   if !epoch_error then
     for l : LineId do
@@ -910,17 +950,19 @@ end;
 -- Properties
 -- ==================================================================
 
+-- pointers in order within the log's window from the saved head
 invariant "walker window"
-  mode != OPEN | (head <= taken & taken <= committed & committed <= tail
-                  & taken <= head + WINDOW & tail <= saved_head + LOG_SIZE);
-
-invariant "saved head never passes the head"
-  mode != OPEN | saved_head <= head;
+  mode != OPEN
+  | (seq_ahead(saved_head, head) <= seq_ahead(saved_head, taken)
+     & seq_ahead(saved_head, taken) <= seq_ahead(saved_head, committed)
+     & seq_ahead(saved_head, committed) <= seq_ahead(saved_head, tail)
+     & seq_ahead(saved_head, tail) <= LOG_SIZE
+     & seq_ahead(head, taken) <= WINDOW);
 
 -- from every state the engine can drain: no write waits for ever and
 -- the walk reaches the tail
 liveness "host writes progress"
-  mode = OPEN & queue_count = 0 & head = tail;
+  !PROGRESS | (mode = OPEN & queue_count = 0 & head = tail);
 
 cover "a write and a read wait together"
   mode = OPEN & queue_count = 2 & queue[0].write & !queue[1].write;
@@ -933,3 +975,15 @@ cover "a host read goes to the log"
 
 cover "a waiting write saw its clear"
   mode = OPEN & queue_count > 0 & queue[0].write & queue[0].cleared;
+
+-- wrap of the sequence numbers
+cover "records live on both sides of the wrap"
+  mode = OPEN & tail < saved_head;
+
+-- a run without power failures has no recovery to cover
+cover "a recovery walk takes a record across the wrap"
+  FAILURES = 0
+  | mode = RECOVERING & checkpoint.valid & recover_pos < checkpoint.saved;
+
+cover "the saved head has gone LAPS times round the numbers"
+  laps = LAPS;

@@ -17,8 +17,10 @@ model:
 	@command -v rumur > /dev/null || { echo "FAIL model: rumur is not installed"; exit 1; }
 	@failed=0; \
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_BUILD) messages pass stuck || failed=1; \
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_BUILD) messages_laps pass stuck \
+	  WRITES=6 LAPS=2 PROGRESS=false || failed=1; \
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_BUILD) messages_progress pass stuck \
-	  FAILURES=0 || failed=1; \
+	  FAILURES=0 WRITES=6 || failed=1; \
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_BUILD) messages_no_renumber \
 	  "recovery took a record that an earlier recovery discarded" stuck \
 	  RENUMBER_AT_RECOVERY=false || failed=1; \
@@ -27,7 +29,13 @@ model:
 	  CHECKPOINT_WAITS=false || failed=1; \
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_BUILD) messages_no_noop \
 	  'liveness property "host writes progress" violated' off \
-	  NOOP_ON_CONFLICT=false FAILURES=0 || failed=1; \
+	  NOOP_ON_CONFLICT=false FAILURES=0 LAPS=0 || failed=1; \
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_BUILD) messages_stale_limit \
+	  deadlock stuck \
+	  LIMIT_FOLLOWS_HEAD=false FAILURES=0 || failed=1; \
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_BUILD) messages_plain_superseding \
+	  "a write whose log write was accepted is lost after recovery" stuck \
+	  MODULAR_SUPERSEDING=false || failed=1; \
 	$(MODEL_RUN) $(PIPELINE) $(MODEL_BUILD) slice_pipe pass off || failed=1; \
 	$(MODEL_RUN) $(PIPELINE) $(MODEL_BUILD) slice_pipe_progress pass off \
 	  REQUESTS=5 PROGRESS=true || failed=1; \
