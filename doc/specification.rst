@@ -87,6 +87,20 @@ the checkpoint. Sequence numbers are 32 bits and are compared modulo 2^32,
 so ``a`` is older than ``b`` when ``b - a``, taken as a signed 32-bit
 value, is positive.
 
+Every number that the open engine holds lies between the saved head and
+the saved head plus ``LOG_SIZE``. The tail never passes that bound
+(section 6.4). The head and every descriptor of the walk queue lie
+between the saved head and the tail. A table entry names a record that
+is not yet replayed, so it lies between the head and the tail, and the
+number kept for the checkpoint lies between a skipped record and the
+tail. A recovery walk expects at most ``LOG_SIZE`` numbers from its
+start, and its end starts the window again at the new tail. Two live
+numbers are therefore never more than ``LOG_SIZE`` apart, at most 2^20,
+which is far below 2^31, so the signed difference gives their true order
+on either side of the wrap of the number space. A record read from the
+media is only compared for equality with the number that the walk
+expects.
+
 The header line is laid out as follows. Its ECC is computed like that of
 any other line.
 
@@ -461,6 +475,12 @@ skipped record below ``h``, and issues the checkpoint once every header
 up to ``m`` has been accepted. A recovery from ``h`` then finds the newer
 copy of every line whose older record was skipped. The saved head takes
 ``h`` when the checkpoint is accepted.
+
+A kept number whose header has already been accepted when a checkpoint
+is formed holds back nothing, and it is dropped there. Without that step
+a kept number would age while records go on with none superseded, and
+after 2^31 headers the modulo compare would place it ahead of every new
+header, so the checkpoint would wait for ever and the log would fill.
 
 7 Media egress
 ==============
