@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 include tb/walker_property.mk
+include tb/walker_age.mk
 include scripts/rate_switch.mk
 
 .PHONY: all ci test bench clock-mux-bench model-test early signoff check-route check-route-case eqcheck-routed
@@ -51,11 +52,11 @@ clock-mux-bench:
 model-test:
 	python3 -m unittest discover -s model
 
-test: model-test clock-mux-bench bench walker-property walker-property-case
+test: model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed
 
 # Checks of the routed netlist and database beside those of checks.mk
 checks: check-rate-switch check-arcs
-check-cases: check-rate-switch-case check-arcs-case walker-property-case
+check-cases: check-rate-switch-case check-arcs-case walker-property-case walker-age-fixed
 
 # ==================================================================
 # Layout checks for every landing

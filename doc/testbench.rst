@@ -32,7 +32,7 @@ File                         Contents
 ``lre_tb.sv``                clocks, resets, engine, tests and watchdog
 ===========================  ======================================================
 
-Five more files serve the project's own checks and are not part of the
+Six more files serve the project's own checks and are not part of the
 sign-off testbench.
 
 ================================  =================================================
@@ -45,6 +45,8 @@ File                              Contents
 ``lre_netlist_clk_mux_tb.sv``     clock mux stimulus on the whole routed netlist
 ``lre_tb_handover_check.sv``      counts switches and reversals within a hand-over
 ``lre_walker_check.sv``           walker property, bound into ``lre_walker``
+``lre_walker_age_check.sv``       aged superseding number probe, bound into
+                                  ``lre_walker``
 ================================  =================================================
 
 2 Models and checks
@@ -121,24 +123,88 @@ ERROR response. A watchdog ends a run that stops making progress.
 2.5 Walker property
 -------------------
 
-One check reaches inside the design and is kept out of the port-level
+Two checks reach inside the design and are kept out of the port-level
 testbench, so that the netlist and mutant runs, which have no walker
 module, build without it. ``tb/lre_walker_check.sv`` is bound into
 ``lre_walker`` and asserts that every superseded lookup with a newer
-entry names an entry below the tail. This is why the walker's
-``entry_before_tail`` compare always reads 1 where it is used, and why
-a mutant that holds the compare at 1 changes no output. ``make
-walker-property`` runs every run of section 3 with the check bound and
-prints how often each run evaluated it. ``make walker-property-case``
-runs one case against a copy of the intake whose lookup results name an
-entry one number too new, and passes only if the check fails there. No
-run yet places a record and the tail on opposite sides of the 32-bit
-wrap, and the ``registers`` run never evaluates the check.
+entry names an entry below the tail. ``make walker-property`` runs every
+run of section 3 with the check bound and prints, for each run, how often
+the check was evaluated and how often the superseded record was numbered
+below the wrap of the sequence numbers with the tail above it. ``make
+walker-property-case`` runs one case against a copy of the intake whose
+lookup results name an entry one number too new, and passes only if the
+check fails there.
+
+The counts of ``make walker-property``, run in the simulator, are given
+below. The check held in every evaluation. In 49 of the 50 evaluations
+across the wrap the entry was numbered above the wrap too. The
+``registers`` run never evaluates the check.
+
+==========================  ===========  ================
+Run                         Evaluations  Across the wrap
+==========================  ===========  ================
+``workload``                3            0
+``read_stream``             106          0
+``random``                  452          0
+``random_derated``          435          0
+``hazards``                 477          0
+``conflicts``               469          0
+``walk_full``               352          0
+``recovery``                356          0
+``errors``                  12           0
+``registers``               0            0
+``resets``                  66           0
+``rate_switch``             18           0
+``wrap``                    422          50
+==========================  ===========  ================
+
+The walker's ``entry_before_tail`` compare is therefore 1 wherever it is
+used, on both sides of the wrap, and the mutant that holds it at 1
+survives the sign-off mutant check. The mutant was run in Verilator
+against all thirteen runs at the ports. Every run passed, and every
+output of ``lre_top`` was the same as the design's at every core and
+``hclk`` edge. An entry is allocated before its table write, so it always
+lies below the tail (the specification, section 2.2). The compare cannot
+read 0 where it is used, and no port-level test can catch the mutant.
+
+2.6 Superseding number age
+--------------------------
+
+The walker keeps the highest number that has superseded a skipped
+record, and a checkpoint waits until that header is accepted
+(specification, section 6.4). No run can show what happens when that
+number ages, since it takes 2^31 accepted headers with no superseded
+record. ``tb/lre_walker_age_check.sv`` is bound into ``lre_walker`` and,
+with ``+age_superseding=K``, forces the kept number for one clock to the
+value that 2^31 - K such headers leave, then releases it. The probe
+runs the ``conflicts`` run with K = 256 at its 2300th header, after which
+that run has no superseded record and still logs more than K plus
+``LOG_SIZE`` headers. Every later change of the kept number is matched
+to its cause, and a checkpoint that waits more than 4096 cycles fails.
+
+On the design the number falls 2^31 behind the headers 256 headers
+later, the next checkpoint waits for ever, the log fills and the host
+port stops, so the run fails (``make walker-age``, in the simulator).
+This is an open fault of the walker, listed in ``signoff/pending`` as
+``walker_superseding_age``, and the target passes only while that row
+stands. ``make walker-age-fixed`` runs the same probe on a copy of the
+walker to which ``tests/cases/walker_superseding_clamp.sed`` adds the
+rule of section 6.4, a kept number before the checkpoint's head is set
+to the number below that head when the checkpoint is formed, and passes
+only with ``BENCH PASS``. With that copy the thirteen runs of section 3
+give the same log line for line as the design.
 
 3 Runs
 ======
 
-The twelve runs and what each covers are listed below.
+The thirteen runs and what each covers are listed below. The sign-off
+command takes at most twelve runs in the bench description of the
+design, which lists the first twelve. ``wrap`` is a second bench of the
+same top in the sign-off configuration, which the coverage and mutant
+checks run in Verilator (every run must pass there with no mutant on)
+but the bench and netlist checks do not, and which a release run does
+not count. ``make walker-property`` runs it in the simulator with the
+walker property bound, and fails unless it ends in ``BENCH PASS``.
 
 =====================================  ==================================================================
 Run                                    Coverage
@@ -193,6 +259,16 @@ Run                                    Coverage
 ``+test=rate_switch +seed=10``         ``rate_sel`` switched at random phases both ways with the engine
                                        drained, reversals during a hand-over, requests and a register
                                        read across each switch, the scan clock on the core in test mode
+``+test=wrap +seed=13``                the 32-bit wrap of the sequence numbers, each part on a fresh log
+                                       with no checkpoint and its first record placed below the wrap:
+                                       mixed traffic with conflicts, lines rewritten across the wrap,
+                                       the walk queue full from below to above it with pace 0, the walk
+                                       across it against a backlog with checkpoints on both sides,
+                                       ``HEAD``, ``TAIL`` and ``SAVED_HEAD`` read in traffic,
+                                       ``CRC_ERR_SEQ`` after CRC errors at ``FFFFFFFD`` and
+                                       ``00000002``, TC-P1, TC-P2, TC-P3, TC-P5, TC-M2 and TC-M3 across
+                                       the wrap, a power failure with the saved head below the wrap
+                                       and a torn record above it, and TC-M1 renumbering across it
 =====================================  ==================================================================
 
 Every run starts from random clock phases, a random ``rate_sel`` and
@@ -206,36 +282,92 @@ that need a conflict write three such lines.
 
 The test cases of the protocol models, TC-M1 to TC-P5, run inside the
 runs listed in the table below, which gives what each checks beyond the
-scoreboard. A directed case places its requests at chosen edges with the
-media always ready, and fails when a request is not taken at exactly its
-planned edge. Where a case needs B to meet a conflict, a third line C of
-the same set is written first and holds the set's other way.
+scoreboard. In ``wrap`` each case runs on a fresh log whose first record
+is placed just below the wrap, so that the wrap falls within the case,
+and TC-P1 takes a log for each write offset. A directed case places its
+requests at chosen edges with the media always ready, and fails when a
+request is not taken at exactly its planned edge. Where a case needs B
+to meet a conflict, a third line C of the same set is written first and
+holds the set's other way.
 
-=======  ========================  ==============================================================
-Case     Run                       Checks
-=======  ========================  ==============================================================
-TC-M1    ``+test=recovery``        ``RECOVERY_END`` and ``TAIL`` at the uncorrectable header, no
-                                   record after it survives, the rewrite of A is found by the next
-                                   recovery
-TC-M2    ``+test=recovery``        ``HEAD`` is 64 past the start while the header of B=v waits
-                                   at the stopped port, no checkpoint before that header, the
-                                   checkpoint holds that head, a read of B after recovery returns v
-TC-M3    ``+test=recovery``        one no-op record for B, B logged after the home write of A, a
-                                   no-op for the write of A behind B; after a power failure at
-                                   B's no-op header, ``RECOVERY_END`` past the no-op record
-TC-P1    ``+test=hazards``         a host write in each cycle from -12 to +12 around the accepted
-                                   home write, reads after it
-TC-P2    ``+test=hazards``         one no-op record for B one edge behind A, a read one edge
-                                   behind a write served from the log, a rewrite of A at each of
-                                   the 12 edges after the header of u
-TC-P3    ``+test=conflicts``       one no-op record for B, the read of B at each edge from 4 to 10
-                                   returns y
-TC-P4    ``+test=conflicts``       at most eight requests taken with the media stopped and
-                                   ``fg_req_ready`` low, order kept on the index
-TC-P5    ``+test=conflicts``       the home write of A accepted at each edge from -6 to +6 around
-                                   B, with the home write of C held, ``CONFLICT_WAITING`` clears
-                                   within 400 ns, and the sweep reaches both outcomes
-=======  ========================  ==============================================================
+=======  =====================================  ==============================================================
+Case     Runs                                   Checks
+=======  =====================================  ==============================================================
+TC-M1    ``+test=recovery``, ``+test=wrap``     ``RECOVERY_END`` and ``TAIL`` at the uncorrectable header, no
+                                                record after it survives, the rewrite of A is found by the next
+                                                recovery
+TC-M2    ``+test=recovery``, ``+test=wrap``     ``HEAD`` is 64 past the start while the header of B=v waits
+                                                at the stopped port, no checkpoint before that header, the
+                                                checkpoint holds that head, a read of B after recovery returns v
+TC-M3    ``+test=recovery``, ``+test=wrap``     one no-op record for B, B logged after the home write of A, a
+                                                no-op for the write of A behind B; after a power failure at
+                                                B's no-op header, ``RECOVERY_END`` past the no-op record
+TC-P1    ``+test=hazards``, ``+test=wrap``      a host write planned in each cycle from -12 to +12 around the
+                                                accepted home write (-12 to +6 in ``wrap``), reads after it
+TC-P2    ``+test=hazards``, ``+test=wrap``      one no-op record for B one edge behind A, a read one edge
+                                                behind a write served from the log, a rewrite of A at each of
+                                                the 12 edges after the header of u
+TC-P3    ``+test=conflicts``, ``+test=wrap``    one no-op record for B, the read of B at each edge from 4 to 10
+                                                returns y
+TC-P4    ``+test=conflicts``                    at most eight requests taken with the media stopped and
+                                                ``fg_req_ready`` low, order kept on the index
+TC-P5    ``+test=conflicts``, ``+test=wrap``    the home write of A accepted at each edge from -6 to +6 around
+                                                B, with the home write of C held, ``CONFLICT_WAITING`` clears
+                                                within 400 ns, and the sweep reaches both outcomes
+=======  =====================================  ==============================================================
+
+3.2 Sequence number wrap
+------------------------
+
+Five runs open a fresh log with ``LOG_HEAD`` just below 2^32. The opening
+walk ends at ``LOG_HEAD`` and renumbers to ``LOG_HEAD`` plus ``LOG_SIZE``,
+and only that step crosses the wrap. ``RECOVERY_END`` is read below the
+wrap, while the recovery checkpoint, ``SAVED_HEAD``, ``HEAD``, ``TAIL`` and
+every record of the run lie above it. The table below gives the figures
+of the Verilator runs with the seeds of section 3.
+
+==================  ================  ============  ============
+Run                 ``RECOVERY_END``  ``LOG_SIZE``  First record
+==================  ================  ============  ============
+``workload``        ``FFFFF0AA``      4096          ``000000AA``
+``random``          ``FFFFFF99``      512           ``00000199``
+``random_derated``  ``FFFFFFEE``      1024          ``000003EE``
+``walk_full``       ``FFFFFE90``      1024          ``00000290``
+``recovery``        ``FFFFFFFF``      512           ``000001FF``
+==================  ================  ============  ============
+
+The second log of ``walk_full`` starts at ``8000019F``, just past 2^31,
+and the other runs start far from the wrap. Only ``wrap`` numbers records
+on both sides of it. Each of its parts opens a fresh log with
+``LOG_HEAD`` set ``LOG_SIZE`` below the planned first record. The parts
+are listed below with the numbers of the Verilator run.
+
+=============================  ============  ==================================================
+Part                           ``LOG_SIZE``  Numbers reached
+=============================  ============  ==================================================
+traffic, walk queue full,      1024          records ``FFFFFDB8`` to ``00000237``, the walk queue
+walk across the wrap                         full with ``FFFFFE97`` to ``00000096`` and the
+                                             saved head at ``FFFFFE78``, 7 checkpoints below
+                                             the wrap and 8 above, 17 register reads with
+                                             ``HEAD`` below and ``TAIL`` above the wrap
+CRC errors                     512           ``CRC_ERR_SEQ`` reads ``FFFFFFFD``, then
+                                             ``00000002``
+TC-P1, one log per offset      512           the replayed record at ``FFFFFFFF``, the write
+                                             around its clear at ``00000000``, taken 6 cycles
+                                             before to 12 cycles after the home write
+TC-P2, TC-P3, TC-P5, TC-M3     512           first records ``FFFFFFFD``, ``FFFFFFF2``,
+                                             ``FFFFFFE2`` and ``FFFFFFFC``, and after the power
+                                             failure of TC-M3 a recovery from the saved head
+                                             ``FFFFFFFC`` to the end ``00000001``
+TC-M2                          512           the restart renumbers to ``FFFFFFE0``, and the
+                                             checkpoint at ``00000020`` passes the skipped
+                                             records below the wrap
+power failure                  512           saved head ``FFFFFF88``, record ``00000020`` torn
+                                             and ``RECOVERY_END`` there, single-bit errors in
+                                             10 records below the wrap and 2 above
+TC-M1                          512           ``RECOVERY_END`` ``FFFFFFF9`` at the uncorrectable
+                                             header and ``TAIL`` ``000001F9``
+=============================  ============  ==================================================
 
 4 Debug options
 ===============

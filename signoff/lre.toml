@@ -93,6 +93,19 @@ name  = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.sv"]
 
 # ------------------------------------------------------------------
+# Bench runs beyond the twelve of design.json
+# ------------------------------------------------------------------
+
+# The wrap run takes the sequence numbers across 2^32. The bench of
+# design.json already holds the twelve runs that the bench check allows.
+[[extra_bench]]
+top      = "lre_tb"
+files    = ["tb/lre_tb_pkg.sv", "tb/lre_tb_clock_check.sv", "tb/lre_tb_port_check.sv", "tb/lre_tb_host.sv",
+            "tb/lre_tb_media.sv", "tb/lre_tb_ahb.sv", "tb/lre_tb.sv"]
+plusargs = ["+test=wrap +seed=13"]
+timescale = "1ns/100fs"
+
+# ------------------------------------------------------------------
 # Scan, added in the layout
 # ------------------------------------------------------------------
 

@@ -901,9 +901,6 @@ module lre_tb;
     line_t line_a;
     line_t line_b;
     line_t line_c;
-    longint offset;
-    longint release_cycle;
-    int measured[$];
 
     media_fast();
     open_engine(random_base(), 10, urange(0, 32'hFFFF_FFFF), 16'h0);
@@ -1018,9 +1015,31 @@ module lre_tb;
     end
     drain("reads during replay");
 
-    // A host write in each cycle around the replay clear of its line
+    case_write_around_clear(-12, 12);
+
+    // Header and data returns in both orders
+    for (int order = 0; order < 3; order++) begin
+      u_media.order = order;
+      u_media.delay_min = 1;
+      u_media.delay_max = 24;
+      for (int i = 0; i < 40; i++) u_host.write_line(make_line(urange(4001, 5000), urange(0, 127), urange(0, 15)), INJ_NONE, 0);
+      drain("returns in both orders");
+    end
+
+    media_fast();
+    case_tracker_rows();
+    case_back_to_back();
+  endtask
+
+  // TC-P1: a host write in each cycle around the replay clear of its line
+  task automatic case_write_around_clear(int first_offset, int last_offset);
+    line_t line_a;
+    longint offset;
+    longint release_cycle;
+    int measured[$];
+
     reg_write(REG_PACE, 32'hFFFF);
-    for (int k = -12; k <= 12; k++) begin
+    for (int k = first_offset; k <= last_offset; k++) begin
       line_a = make_line(urange(3001, 4000), urange(0, 127), urange(0, 15));
       u_media.hold_enable = 1'b1;
       u_media.hold_line = line_a;
@@ -1050,19 +1069,6 @@ module lre_tb;
       note({"write offsets from the accepted home write:", text});
     end
     drain("writes around a clear");
-
-    // Header and data returns in both orders
-    for (int order = 0; order < 3; order++) begin
-      u_media.order = order;
-      u_media.delay_min = 1;
-      u_media.delay_max = 24;
-      for (int i = 0; i < 40; i++) u_host.write_line(make_line(urange(4001, 5000), urange(0, 127), urange(0, 15)), INJ_NONE, 0);
-      drain("returns in both orders");
-    end
-
-    media_fast();
-    case_tracker_rows();
-    case_back_to_back();
   endtask
 
   // Three table writes in a row in one slice, then lookups of their lines. As the third
@@ -1702,40 +1708,7 @@ module lre_tb;
     open_engine(log_base, $clog2(log_size), log_head_cfg, 16'h2000);
     if (!found) fail("no checkpoint on the media before its marker was changed");
 
-    // An uncorrectable header word ends the log, and the next recovery renumbers
-    drain("before an uncorrectable header");
-    reg_write(REG_PACE, 32'h0);
-    begin
-      line_t line_a;
-      seq_t seq;
-      line_a = make_line(urange(9000, 9999), urange(0, 127), urange(0, 15));
-      line_b = make_line(urange(9000, 9999), urange(0, 127), urange(0, 15));
-      u_host.write_line(line_a, INJ_NONE, 0);
-      u_host.write_line(line_b, INJ_NONE, 0);
-      wait_host_idle(5000, "records before an uncorrectable header");
-      cycles(50);
-      #(off_edge_ns);
-      core_rst_n = 1'b0;
-      u_host.drop_in_flight();
-      seq = writes[newest_write(line_a)].seq;
-      sb_flip(header_line(seq), 64 + urange(0, 31));
-      sb_flip(header_line(seq), 96 + urange(0, 31));
-      records[seq].torn = 1'b1;
-      sb_power_fail(1'b1);
-      #(reset_ns);
-      core_rst_n = 1'b1;
-      open_engine(log_base, $clog2(log_size), log_head_cfg, 16'h0);
-      reg_expect(REG_RECOVERY_END, seq, '1, "RECOVERY_END at an uncorrectable header");
-      reg_expect(REG_TAIL, seq + seq_t'(log_size), '1, "TAIL after an uncorrectable header");
-      if (newest_write(line_b) >= 0) fail("the record after the uncorrectable header survived the recovery");
-      u_host.write_line(line_a, INJ_NONE, 0);
-      wait_host_idle(5000, "rewrite after an uncorrectable header");
-      cycles(50);
-      restart(0, 0);
-      u_host.read_line(line_a, 0);
-      u_host.read_line(line_b, 0);
-      wait_host_idle(5000, "reads after the renumbered recovery");
-    end
+    case_uncorrectable_header();
 
     // A second power failure after a discarded record
     drain("before the second failure");
@@ -1773,6 +1746,43 @@ module lre_tb;
     case_noop_at_conflict(1'b0);
     case_noop_at_conflict(1'b1);
     case_checkpoint_wait();
+  endtask
+
+  // TC-M1: an uncorrectable header word ends the log, and the next recovery renumbers
+  task automatic case_uncorrectable_header();
+    line_t line_a;
+    line_t line_b;
+    seq_t seq;
+
+    drain("before an uncorrectable header");
+    reg_write(REG_PACE, 32'h0);
+    line_a = make_line(urange(9000, 9999), urange(0, 127), urange(0, 15));
+    line_b = make_line(urange(9000, 9999), urange(0, 127), urange(0, 15));
+    u_host.write_line(line_a, INJ_NONE, 0);
+    u_host.write_line(line_b, INJ_NONE, 0);
+    wait_host_idle(5000, "records before an uncorrectable header");
+    cycles(50);
+    #(off_edge_ns);
+    core_rst_n = 1'b0;
+    u_host.drop_in_flight();
+    seq = writes[newest_write(line_a)].seq;
+    sb_flip(header_line(seq), 64 + urange(0, 31));
+    sb_flip(header_line(seq), 96 + urange(0, 31));
+    records[seq].torn = 1'b1;
+    sb_power_fail(1'b1);
+    #(reset_ns);
+    core_rst_n = 1'b1;
+    open_engine(log_base, $clog2(log_size), log_head_cfg, 16'h0);
+    reg_expect(REG_RECOVERY_END, seq, '1, "RECOVERY_END at an uncorrectable header");
+    reg_expect(REG_TAIL, seq + seq_t'(log_size), '1, "TAIL after an uncorrectable header");
+    if (newest_write(line_b) >= 0) fail("the record after the uncorrectable header survived the recovery");
+    u_host.write_line(line_a, INJ_NONE, 0);
+    wait_host_idle(5000, "rewrite after an uncorrectable header");
+    cycles(50);
+    restart(0, 0);
+    u_host.read_line(line_a, 0);
+    u_host.read_line(line_b, 0);
+    wait_host_idle(5000, "reads after the renumbered recovery");
   endtask
 
   // TC-M3: a write of B that meets a conflict leaves a no-op record, and is logged once
@@ -2450,6 +2460,375 @@ module lre_tb;
   endtask
 
   // ==================================================================
+  // Sequence number wrap
+  // ==================================================================
+
+  // Heads of the accepted checkpoints, recovery checkpoints included
+  seq_t   checkpoint_heads[$];
+  longint checkpoints_listed;
+
+  always @(posedge core_clk_out) begin
+    if (count_checkpoints != checkpoints_listed) begin
+      checkpoints_listed = count_checkpoints;
+      checkpoint_heads.push_back(checkpoint_seq);
+    end
+  end
+
+  // Numbers of a run near the wrap lie within 2^20 of it
+  function automatic bit below_wrap(seq_t seq);
+    return seq[31];
+  endfunction
+
+  line_t wrap_singles[$];
+  line_t wrap_triples[$];
+
+  // Sixteen lines of sets of their own, and four sets of three lines each
+  function automatic void wrap_lines();
+    wrap_singles.delete();
+    wrap_triples.delete();
+    for (int j = 0; j < 16; j++) wrap_singles.push_back(make_line(urange(30001, 31000), 64 + j, j));
+    for (int t = 0; t < 4; t++) begin
+      wrap_triples.push_back(make_line(urange(31001, 32000), 100 + t, 4 * t));
+      for (int k = 1; k < 3; k++) wrap_triples.push_back(same_set(wrap_triples[3 * t], 32001 + 1000 * k));
+    end
+  endfunction
+
+  // A fresh log on a new region, opened so that its first record is numbered first.
+  // The region holds no checkpoint, so the opening walk ends at LOG_HEAD and the tail
+  // starts at LOG_HEAD + LOG_SIZE.
+  task automatic wrap_session(int size_code, seq_t first, logic [15:0] pace);
+    seq_t head;
+    head = first - seq_t'(1 << size_code);
+    if (phase == PH_OPEN) begin
+      drain("before a new log");
+      #(off_edge_ns);
+      core_rst_n = 1'b0;
+      sb_power_fail(1'b1);
+      #(reset_ns);
+      core_rst_n = 1'b1;
+    end
+    open_engine(random_base(), size_code, head, pace);
+    if (expected_checkpoint_found) fail("wrap: a checkpoint found on a fresh log region");
+    if (expected_recovery_end != head) fail($sformatf("wrap: opening walk ended at %h, LOG_HEAD %h", expected_recovery_end, head));
+    if (session_start != first) fail($sformatf("wrap: first record %h, planned %h", session_start, first));
+  endtask
+
+  // Register reads in traffic. Each register may only move forward, and since
+  // SAVED_HEAD, HEAD and TAIL are read in that order, each read may not pass
+  // the next one. TAIL is allocated before its header reaches the media.
+  task automatic wrap_watch_registers(int count, output int straddling);
+    logic [31:0] head;
+    logic [31:0] tail;
+    logic [31:0] saved;
+    logic [31:0] head_before;
+    logic [31:0] tail_before;
+    logic [31:0] saved_before;
+    seq_t logged;
+    straddling = 0;
+    for (int i = 0; i < count; i++) begin
+      reg_read(REG_SAVED_HEAD, saved);
+      reg_read(REG_HEAD, head);
+      logged = next_seq;
+      reg_read(REG_TAIL, tail);
+      if (i > 0) begin
+        if (seq_before(head, head_before)) fail($sformatf("wrap: HEAD %h went back from %h", head, head_before));
+        if (seq_before(tail, tail_before)) fail($sformatf("wrap: TAIL %h went back from %h", tail, tail_before));
+        if (seq_before(saved, saved_before)) fail($sformatf("wrap: SAVED_HEAD %h went back from %h", saved, saved_before));
+      end
+      if (seq_before(head, saved)) fail($sformatf("wrap: HEAD %h behind SAVED_HEAD %h read before it", head, saved));
+      if (seq_before(tail, head)) fail($sformatf("wrap: TAIL %h behind HEAD %h read before it", tail, head));
+      if (seq_before(tail, logged)) fail($sformatf("wrap: TAIL %h behind the logged record %h", tail, logged - 1));
+      if (below_wrap(head) && !below_wrap(tail)) straddling++;
+      head_before = head;
+      tail_before = tail;
+      saved_before = saved;
+    end
+  endtask
+
+  // Mixed traffic below the wrap, the walk queue full across it, and the walk
+  // across it against a foreground backlog with checkpoints on both sides
+  task automatic wrap_walk_queue();
+    seq_t first;
+    seq_t start;
+    int below;
+    int straddling;
+    int across;
+    int heads_below;
+    int heads_above;
+    longint taken;
+    longint replay;
+    longint commands;
+    real share;
+    logic [31:0] status;
+
+    media_random();
+    u_host.valid_percent = 80;
+    u_host.ready_percent = 70;
+    first = 32'hFFFF_FDA0 + urange(0, 31);
+    wrap_session(10, first, 16'h2000);
+    pool.delete();
+    foreach (wrap_singles[j]) pool.push_back(wrap_singles[j]);
+    foreach (wrap_triples[j]) pool.push_back(wrap_triples[j]);
+    while (seq_before(next_seq, first + 200)) traffic(100, 6, 70, 5);
+    drain("below the wrap");
+    reg_expect(REG_SAVED_HEAD, checkpoint_seq, '1, "SAVED_HEAD below the wrap");
+    if (!seq_before(first, checkpoint_seq) || !below_wrap(checkpoint_seq)) begin
+      fail($sformatf("wrap: checkpoint %h, expected one past the first record %h below the wrap", checkpoint_seq, first));
+    end
+    if (count_noops == 0) fail("wrap: no write met a conflict below the wrap");
+
+    // Pace 0: the walk queue fills from below the wrap to above it. The lines of
+    // their own sets are written on both sides, and no set holds a third line, so
+    // every write takes the next number.
+    media_fast();
+    u_host.valid_percent = 100;
+    u_host.ready_percent = 100;
+    reg_write(REG_PACE, 32'h0);
+    start = next_seq;
+    below = int'(-start);
+    if (below < 100 || below > 412) fail($sformatf("wrap: walk queue starts at %h, too far from the wrap", start));
+    replay = u_media.replay_commands;
+    taken = u_host.taken_writes;
+    for (int k = 0; k < 530; k++) begin
+      int j;
+      j = -1;
+      if (k >= below - 96 && k < below - 16 && (k - below + 96) % 5 == 0) j = (k - below + 96) / 5;
+      if (k >= below + 16 && k < below + 96 && (k - below - 16) % 5 == 0) j = (k - below - 16) / 5;
+      if (j >= 0) u_host.write_line(wrap_singles[j], INJ_NONE, 0);
+      else u_host.write_line(make_line(1, (k / 16) % 64, k % 16), INJ_NONE, 0);
+    end
+    u_host.read_line(wrap_singles[0], 0);
+    cycles(2500);
+    if (u_host.taken_writes - taken != 512) fail($sformatf("wrap: %0d writes taken with pace 0, the walk queue holds 512", u_host.taken_writes - taken));
+    taken = u_host.taken_writes + u_host.taken_reads;
+    cycles(400);
+    if (u_host.taken_writes + u_host.taken_reads != taken) fail("wrap: request taken with a full walk queue");
+    if (u_media.replay_commands != replay) fail("wrap: replay traffic with pace 0 and no waiting write");
+    if (next_seq != start + 512) fail($sformatf("wrap: walk queue filled to %h, expected %h", next_seq, start + 512));
+    reg_expect(REG_HEAD, start, '1, "HEAD below the wrap with a full walk queue");
+    reg_expect(REG_TAIL, start + 512, '1, "TAIL above the wrap with a full walk queue");
+    reg_expect(REG_SAVED_HEAD, checkpoint_seq, '1, "SAVED_HEAD below the wrap with a full walk queue");
+    reg_read(REG_STATUS, status);
+    if (status[ST_WALK_EMPTY]) fail("wrap: STATUS.WALK_EMPTY with 512 records unreplayed");
+    if (!below_wrap(start) || below_wrap(start + 512)) fail($sformatf("wrap: walk queue %h to %h does not cross the wrap", start, start + 511));
+    note($sformatf("wrap: walk queue full with records %h to %h, saved head %h", start, start + 511, checkpoint_seq));
+    across = 0;
+    foreach (wrap_singles[j]) begin
+      bit low;
+      bit high;
+      low = 1'b0;
+      high = 1'b0;
+      foreach (writes[id]) begin
+        if (writes[id].line != wrap_singles[j] || !writes[id].logged || seq_before(writes[id].seq, start)) continue;
+        if (below_wrap(writes[id].seq)) low = 1'b1;
+        else high = 1'b1;
+      end
+      if (low && high) across++;
+    end
+    if (across != 16) fail($sformatf("wrap: %0d of 16 lines logged on both sides of the wrap", across));
+
+    // The walk crosses the wrap against a backlog, with register reads throughout
+    reg_write(REG_PACE, 32'h4000);
+    traffic(200, 8, 100, 0);
+    commands = u_media.commands;
+    replay = u_media.replay_commands;
+    fork
+      traffic(2000, 8, 100, 0);
+      wrap_watch_registers(24, straddling);
+    join
+    share = real'(u_media.replay_commands - replay) / real'(u_media.commands - commands);
+    note($sformatf("wrap: replay share %0.3f at pace 4000, %0d register reads with HEAD below and TAIL above the wrap",
+                   share, straddling));
+    if (share < 0.25 - 0.02) fail($sformatf("wrap: replay took %0.3f of the media commands at pace 4000", share));
+    if (straddling == 0) fail("wrap: no register read with HEAD below and TAIL above the wrap");
+    pool.delete();
+    foreach (wrap_singles[j]) pool.push_back(wrap_singles[j]);
+    foreach (wrap_triples[j]) pool.push_back(wrap_triples[j]);
+    media_random();
+    traffic(1500, 6, 70, 0);
+    drain("across the wrap");
+    reg_expect(REG_SAVED_HEAD, checkpoint_seq, '1, "SAVED_HEAD above the wrap");
+    if (below_wrap(checkpoint_seq)) fail($sformatf("wrap: last checkpoint %h below the wrap", checkpoint_seq));
+    heads_below = 0;
+    heads_above = 0;
+    foreach (checkpoint_heads[i]) begin
+      if (checkpoint_heads[i] == first) continue;
+      if (!seq_before(first, checkpoint_heads[i]) || seq_before(next_seq, checkpoint_heads[i])) continue;
+      if (below_wrap(checkpoint_heads[i])) heads_below++;
+      else heads_above++;
+    end
+    note($sformatf("wrap: records %h to %h, %0d checkpoints below the wrap and %0d above", first, next_seq - 1,
+                   heads_below, heads_above));
+    if (heads_below == 0 || heads_above == 0) fail("wrap: checkpoints not taken on both sides of the wrap");
+  endtask
+
+  // CRC errors in records just below and just above the wrap, each walked home alone
+  task automatic wrap_crc_errors();
+    line_t line_low;
+    line_t line_high;
+    line_t fillers[4];
+    logic [31:0] data;
+
+    media_fast();
+    wrap_session(9, 32'hFFFF_FFFD, 16'h0);
+    line_low = make_line(urange(34001, 35000), 1, 1);
+    line_high = make_line(urange(34001, 35000), 2, 2);
+    for (int i = 0; i < 4; i++) fillers[i] = make_line(urange(35001, 36000), 3 + i, 3 + i);
+    u_host.write_line(line_low, INJ_LOG_CRC, 0);
+    u_host.write_line(fillers[0], INJ_NONE, 0);
+    u_host.read_line(line_low, 0);
+    wait_host_idle(5000, "CRC error below the wrap");
+    drain("CRC error below the wrap");
+    u_host.read_line(line_low, 0);
+    wait_host_idle(5000, "read below the wrap");
+    if (writes[newest_write(line_low)].seq != 32'hFFFF_FFFD) fail($sformatf("wrap: CRC error in record %h, planned FFFFFFFD", writes[newest_write(line_low)].seq));
+    check_counters("with a CRC error below the wrap");
+
+    for (int i = 1; i < 4; i++) u_host.write_line(fillers[i], INJ_NONE, 0);
+    u_host.write_line(line_high, INJ_LOG_CRC, 0);
+    u_host.write_line(fillers[1], INJ_NONE, 0);
+    u_host.read_line(line_high, 0);
+    u_host.read_line(fillers[1], 0);
+    wait_host_idle(5000, "CRC error above the wrap");
+    drain("CRC error above the wrap");
+    u_host.read_line(line_high, 0);
+    wait_host_idle(5000, "read above the wrap");
+    if (writes[newest_write(line_high)].seq != 32'h0000_0002) fail($sformatf("wrap: CRC error in record %h, planned 00000002", writes[newest_write(line_high)].seq));
+    check_counters("with a CRC error above the wrap");
+    reg_read(REG_IRQ_STATUS, data);
+    if (!data[0]) fail("wrap: CRC error interrupt status not set");
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    // A recovery would end at the first CRC error, so a checkpoint must pass both
+    // before the next power failure
+    for (int i = 0; i < 70; i++) u_host.write_line(fillers[2], INJ_NONE, 0);
+    drain("past the CRC errors");
+    if (!seq_before(32'h0000_0002, checkpoint_seq)) fail($sformatf("wrap: checkpoint %h not past the CRC errors", checkpoint_seq));
+  endtask
+
+  // A power failure with the saved head below the wrap and the end of the log above it
+  task automatic wrap_recovery();
+    seq_t first;
+    seq_t start;
+    seq_t floor;
+    seq_t tear;
+    seq_t candidates[$];
+    bit found;
+    int low_flips;
+    int high_flips;
+
+    media_random();
+    u_host.valid_percent = 80;
+    u_host.ready_percent = 70;
+    first = 32'hFFFF_FF00 + urange(0, 31);
+    wrap_session(9, first, 16'h4000);
+    pool.delete();
+    foreach (wrap_singles[j]) pool.push_back(wrap_singles[j]);
+    foreach (wrap_triples[j]) pool.push_back(wrap_triples[j]);
+    while (seq_before(next_seq, first + 120)) traffic(50, 6, 70, 0);
+    drain("saved head below the wrap");
+    if (!below_wrap(checkpoint_seq) || checkpoint_seq == first) fail($sformatf("wrap: saved head %h, expected one below the wrap", checkpoint_seq));
+
+    // Pace 0 and no conflicts, so the head and the saved head stay below the wrap
+    reg_write(REG_PACE, 32'h0);
+    pool.delete();
+    foreach (wrap_singles[j]) pool.push_back(wrap_singles[j]);
+    for (int i = 0; i < 16; i++) pool.push_back(make_line(urange(36001, 37000), 80 + i, i));
+    while (below_wrap(next_seq) || next_seq < 32'h60) traffic(50, 6, 80, 0);
+
+    // Tear a record above the wrap, with single-bit errors on both sides of it
+    #(off_edge_ns);
+    core_rst_n = 1'b0;
+    u_host.drop_in_flight();
+    found = media_checkpoint(start);
+    if (!found || !below_wrap(start)) fail($sformatf("wrap: checkpoint %h on the media at the power failure, expected one below the wrap", start));
+    floor = tear_floor(start);
+    for (seq_t seq = start; seq_before(seq, next_seq); seq++) begin
+      if (records.exists(seq) && !records[seq].home_written) candidates.push_back(seq);
+    end
+    tear = '0;
+    foreach (candidates[i]) begin
+      if (tear == '0 && !below_wrap(candidates[i]) && candidates[i] >= 32'h20 && !seq_before(candidates[i], floor)) tear = candidates[i];
+    end
+    if (tear == '0) fail($sformatf("wrap: no record above the wrap may be torn, floor %h", floor));
+    low_flips = 0;
+    high_flips = 0;
+    foreach (candidates[i]) begin
+      seq_t seq;
+      seq = candidates[i];
+      if (!seq_before(seq, tear) || i % 12 != 5) continue;
+      sb_flip(header_line(seq), urange(0, 255));
+      injected_recovery_words++;
+      if (records[seq].kind == KIND_RECORD && writes[records[seq].write_id].inject == INJ_NONE) begin
+        sb_flip(header_line(seq) + 1, urange(0, 255));
+        injected_recovery_words++;
+      end
+      if (below_wrap(seq)) low_flips++;
+      else high_flips++;
+    end
+    sb_tear(tear);
+    begin
+      int saved;
+      saved = injected_recovery_words;
+      sb_power_fail(1'b1);
+      injected_recovery_words = saved;
+    end
+    #(reset_ns);
+    core_rst_n = 1'b1;
+    note($sformatf("wrap: power failure with saved head %h, record %h torn, tail %h, %0d records with bit errors below the wrap and %0d above",
+                   start, tear, next_seq, low_flips, high_flips));
+    if (low_flips == 0 || high_flips == 0) fail("wrap: bit errors not placed on both sides of the wrap");
+    open_engine(log_base, 9, log_head_cfg, 16'h4000);
+    if (!expected_checkpoint_found) fail("wrap: recovery found no checkpoint");
+    if (expected_recovery_end != tear) fail($sformatf("wrap: recovery ended at %h, record %h was torn", expected_recovery_end, tear));
+    foreach (wrap_singles[j]) u_host.read_line(wrap_singles[j], 0);
+    traffic(400, 6, 70, 0);
+    drain("after a recovery across the wrap");
+  endtask
+
+  task automatic test_wrap();
+    wrap_lines();
+
+    // Traffic, a full walk queue and checkpoints across the wrap
+    wrap_walk_queue();
+
+    // CRC_ERR_SEQ on either side
+    wrap_crc_errors();
+
+    // Directed cases placed across the wrap, each on a fresh log. The first record
+    // of each is chosen so that the wrap falls inside its sweep or between its
+    // superseded record and the write that supersedes it.
+    media_fast();
+    u_host.valid_percent = 100;
+    u_host.ready_percent = 100;
+    for (int k = -12; k <= 6; k++) begin
+      wrap_session(9, (k % 2 != 0) ? 32'hFFFF_FFFE : 32'hFFFF_FFFF, 16'h0);
+      case_write_around_clear(k, k);
+    end
+    wrap_session(9, 32'hFFFF_FFFD, 16'h0);
+    case_back_to_back();
+    wrap_session(9, 32'hFFFF_FFF2, 16'h0);
+    case_blocked_timing();
+    wrap_session(9, 32'hFFFF_FFE2, 16'h0);
+    case_clear_near_conflict();
+    wrap_session(9, 32'hFFFF_FFFC, 16'h0);
+    case_noop_at_conflict(1'b0);
+    wrap_session(9, 32'hFFFF_FFFC, 16'h0);
+    case_noop_at_conflict(1'b1);
+    wrap_session(9, 32'hFFFF_FFE0 - 32'd512, 16'h0);
+    case_checkpoint_wait();
+
+    // Recoveries across the wrap
+    wrap_recovery();
+    media_fast();
+    u_host.valid_percent = 100;
+    u_host.ready_percent = 100;
+    wrap_session(9, 32'hFFFF_FFFF - urange(0, 7), 16'h0);
+    case_uncorrectable_header();
+    drain("wrap");
+  endtask
+
+  // ==================================================================
   // Test selection
   // ==================================================================
 
@@ -2512,6 +2891,7 @@ module lre_tb;
       "registers":      test_registers();
       "resets":         test_resets();
       "rate_switch":    test_rate_switch();
+      "wrap":           test_wrap();
       default:          fail($sformatf("unknown test %s", name));
     endcase
 

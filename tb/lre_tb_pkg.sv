@@ -914,9 +914,14 @@ package lre_tb_pkg;
       end
       for (int id = 0; id < writes.size(); id++) begin
         if (!writes[id].live) continue;
-        if (!writes[id].logged) writes[id].live = 1'b0;
-        else if (records.exists(writes[id].seq) && records[writes[id].seq].write_id == id
-                 && records[writes[id].seq].discarded) writes[id].live = 1'b0;
+        if (!writes[id].logged) begin
+          writes[id].live = 1'b0;
+        end else if (records.exists(writes[id].seq)) begin
+          // The record is read only under the exists test. Verilator may evaluate
+          // every operand of a longer && chain, and its read of a missing key
+          // inserts a default record.
+          if (records[writes[id].seq].write_id == id && records[writes[id].seq].discarded) writes[id].live = 1'b0;
+        end
       end
 
       line_newest.delete();

@@ -39,15 +39,22 @@ module lre_walker_check
                         $sampled(superseded_record_q + entry_ahead_q), $sampled(superseded_record_q),
                         $sampled(tail_seq)));
 
-  // Evaluation counts
-  longint           evaluations = 0;
-  longint           wrapped     = 0;
+  // Evaluation counts. A record numbered above the tail lies below the wrap
+  // with the tail above it, and an entry numbered below its record lies
+  // above the wrap with the record below it.
+  longint           evaluations  = 0;
+  longint           across_tail  = 0;
+  longint           across_entry = 0;
   logic [SEQ_W-1:0] least_to_tail = '1;
+  logic [SEQ_W-1:0] entry_seq;
+
+  assign entry_seq = superseded_record_q + entry_ahead_q;
 
   always @(posedge clk) begin
     if (rst_n === 1'b1 && evaluated === 1'b1) begin
       evaluations++;
-      if (superseded_record_q > tail_seq) wrapped++;
+      if (superseded_record_q > tail_seq) across_tail++;
+      if (entry_seq < superseded_record_q) across_entry++;
       if (entry_to_tail < least_to_tail) least_to_tail = entry_to_tail;
     end
   end
@@ -56,8 +63,8 @@ module lre_walker_check
     if (evaluations == 0) begin
       $display("PROPERTY entry_before_tail: never evaluated");
     end else begin
-      $display("PROPERTY entry_before_tail: %0d evaluations, %0d with the tail wrapped, nearest entry %0d below the tail",
-               evaluations, wrapped, least_to_tail);
+      $display("PROPERTY entry_before_tail: %0d evaluations, %0d across the wrap (%0d with the entry above it), nearest entry %0d below the tail",
+               evaluations, across_tail, across_entry, least_to_tail);
     end
   end
 

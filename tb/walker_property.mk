@@ -29,12 +29,13 @@ WALKER_FILES  := $(WALKER_MODELS) $(WALKER_BENCH) tb/lre_walker_check.sv
 
 # A run passes with BENCH PASS and its evaluation count. A run that
 # never evaluates the property is listed, and the target fails only
-# when no run evaluates it.
+# when no run evaluates it. Runs that evaluate it with a record below
+# the wrap of the numbers and the tail above it are counted apart.
 walker-property:
 	@mkdir -p $(WALKER_PROPERTY_DIR)
 	@test -n "$(WALKER_RTL)" -a -n "$(WALKER_BENCH)" || { echo "walker property: no files in design.json"; exit 2; }
 	@printf '%s\n' $(WALKER_RTL) $(WALKER_FILES) > $(WALKER_PROPERTY_DIR)/files.f
-	@status=0; runs=0; evaluated=0; failed=0; \
+	@status=0; runs=0; evaluated=0; across=0; failed=0; \
 	while read -r plusargs; do \
 	  [ -n "$$plusargs" ] || continue; \
 	  runs=$$((runs + 1)); \
@@ -45,13 +46,14 @@ walker-property:
 	  if [ $$rc -eq 0 ] && grep -qx 'BENCH PASS' $$log && [ -n "$$count" ]; then \
 	    echo "$$name: $${count#PROPERTY }"; \
 	    echo "$$count" | grep -q 'never evaluated' || evaluated=$$((evaluated + 1)); \
+	    echo "$$count" | grep -q ', [1-9][0-9]* across the wrap' && across=$$((across + 1)); \
 	  else \
 	    grep -m 3 '^ERROR' $$log; echo "$$name: FAIL (exit $$rc), see $$log"; failed=$$((failed + 1)); status=1; \
 	  fi; \
 	done < $(WALKER_RUNS); \
 	if [ $$runs -eq 0 ]; then echo "walker property: no runs in $(WALKER_RUNS)"; exit 2; fi; \
 	if [ $$evaluated -eq 0 ]; then echo "walker property: evaluated in no run"; status=1; fi; \
-	echo "walker property: $$runs runs, $$failed failed, $$evaluated passed with the property evaluated"; exit $$status
+	echo "walker property: $$runs runs, $$failed failed, $$evaluated passed with the property evaluated, $$across across the wrap"; exit $$status
 
 # ==================================================================
 # Bad input
