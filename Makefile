@@ -82,7 +82,29 @@ $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
 eqcheck-routed: $(PNR_DIR)/final.v
 	$(MAKE) eqcheck-netlist EQ_NETLIST=$(PNR_DIR)/final.v EQ_DIR=$(BUILD)/eqcheck_routed
 
-ci: test synth eqcheck final util util_routed check-route check-route-case eqcheck-routed early
+# Two chains run side by side: the checks that need only the sources, and
+# synthesis with the layout and its checks. Every step keeps its own
+# thread count, so the layout is byte for byte the one of a serial build.
+# The layout waits for synthesis, since its stages hash the netlist
+# without depending on it.
+CI_JOBS    ?= 6
+CI_SOURCES := model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed
+CI_LAYOUT  := eqcheck final util util_routed check-route check-route-case eqcheck-routed early
+
+.PHONY: ci-sources ci-layout
+
+# The floorplan stage also writes the geometry that the clock-tree stage
+# reads, which a parallel make must be told
+$(PNR_DIR)/floorplan_geometry.tcl: $(PNR_DIR)/floorplan.odb ;
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-sources ci-layout
+
+ci-sources: $(CI_SOURCES)
+
+ci-layout:
+	$(MAKE) synth
+	$(MAKE) $(CI_LAYOUT)
 
 # ==================================================================
 # Whole sign-off
