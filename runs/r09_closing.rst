@@ -265,13 +265,86 @@ log:
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS lre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Clock figures of the sign-off report
+====================================
+
+Sign-off's ``report.json`` gives three clock figures that can be taken
+for the targets of 60 ps skew and 380 ps insertion. None of them is
+measured as those targets are, and the table below says what each
+spans, as the clocks check's items and timing data of the release run of
+release 1.0.1 give it.
+
+====================  ========  =============================================================
+Figure                Value     Span
+====================  ========  =============================================================
+``clock_skew_ns``     0.305     latest less earliest arrival over all 19,515 sinks of
+                                ``clk_pll_a`` in ``full`` at SS, twelve of which are the
+                                clock mux's own flops on the PLL A side of the mux, clocked
+                                at about 36 ps; the 19,503 sinks behind the mux span 313.6 to
+                                341.0 ps
+``clock_latency_ns``  0.320     mean arrival of ``clk_pll_a`` at its 4,531 port registers in
+                                ``full`` at SS, the reference of the port skew check
+``port_skew_ns``      0.108     largest distance of a port register from that mean, taken
+                                over every mode and corner; the worst is ``scan_clk`` in
+                                ``shift`` at SS, against a bound of 0.5 ns there. In
+                                ``full`` and ``derated`` at SS it is 9.2 and 9.1 ps
+====================  ========  =============================================================
+
+The targets of the specification are the insertion delay from the PLL
+pin through the mux to every register and macro clock pin of the core
+tree, and the skew among those pins, in each functional mode. The mux's
+own synchronizer flops run on the PLL clocks ahead of the mux and belong
+to no core path, so the project's clock-tree check (``make
+clock-report``) measures over the core sinks alone, with the late and
+early derates of the constraints on the extracted clock nets. It gives
+356.6 ps and 42.2 ps in ``full`` and 353.2 ps and 42.2 ps in ``derated``
+at SS, and it is the check judged against 380 ps and 60 ps. Neither of
+sign-off's figures is a miss: the skew figure spans sinks that the
+target leaves out, and the latency figure is a mean.
+
+Release 1.0.1
+=============
+
+For release 1.0.1 the layout r09 was built again from a clean checkout
+(``make synth final gds`` in ``build/r09``), and its routed netlist and
+DEF equal r09's byte for byte (MD5 ``3080a4fb...`` and
+``14ec5b4d...``). The release run of commit 54cdd7d judged it
+(``signoff run signoff/lre.toml -D layout=build/r09 --release``) and
+ended in **SIGNOFF PASS**, with 29 groups passed and all 27 recorded
+figures matched, in 2 hours 52 minutes. ``signoff/pending`` held the
+row ``walker_superseding_age`` of the project's own, which sign-off does
+not judge. The last lines of its log:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6417 s
+   PASS  exceptions   3 of 3 items passed, 10336 s
+   PASS  clocks       21 of 21 items passed, 10339 s
+   PASS  constrained  26 of 26 items passed, 10341 s
+   PASS  sdc          32 of 32 items passed, 10346 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS lre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make checks eqcheck-routed`` at commit 54cdd7d passed on the same
+files: clock tree (356.6 and 353.2 ps, 42.2 ps), SLVT 7.5%, the 16 scan
+chains traced and shifted, the four-state reset at both rates, the port
+rates, rate switching on the routed netlist, 37,624 XOR and XNOR arcs
+timed with no miss, and the routed netlist EQUIVALENT to the
+synthesized one. ``.ci/run`` on a clean checkout of the same commit gave
+the same routed netlist and DEF. The ``wrap`` run is not counted by a
+release run (``wrap_verification.rst``).
+
 Not run or not judged
 =====================
 
 DRC ran on the 101 windows that sign-off draws, not the whole die. The
 kit has no antenna rules, so the antenna group had nothing to judge.
 Equivalence rests on random cycles for 321 of 63,043 compare points.
-The walker property is never evaluated with a record and the tail on
-opposite sides of the 32-bit wrap. ``make signoff`` was not run as one
+The walker property was first evaluated with a record and the tail on
+opposite sides of the 32-bit wrap in the ``wrap`` run of release 1.0.1,
+which is recorded in ``wrap_verification.rst``. ``make signoff`` was not run as one
 command from the clean checkout: its build and its own checks were, and
 the sign-off command ran on r09's files, which that build matched.

@@ -63,3 +63,9 @@ clock mux, and its whole sign-off runs passed, with ``--record`` and
 then with ``--release`` (release 1.0); its record is
 ``r09_closing.rst``. From r08 on, overflow is the tracks left over at
 the end of global routing, which detailed routing resolved.
+
+The runs that took the sequence numbers across the 32-bit wrap made no
+layout and are recorded in ``wrap_verification.rst``. They found the
+walker fault that ``signoff/pending`` lists as ``walker_superseding_age``.
+The release run of release 1.0.1 was made on r09 rebuilt from a clean
+checkout, whose routed netlist and DEF equal r09's byte for byte.
