@@ -29,3 +29,7 @@ OPENROAD_CMD  ?= openroad
 # Netlists carry no time unit, so files without one take 1ns/1ps.
 CHECK_SIM = $(SIM_CMD) sim --threads 2 --build-threads 2 --seed 1 \
             --timescale 1ns/1ps -f $(1) --top $(2) $(3)
+
+# Lines that the simulator itself adds to a run's log: its build
+# warnings, which name a source file and line
+CHECK_SIM_TOOL_LINES := ^[^ ]+:[0-9]+: warning:
