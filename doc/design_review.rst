@@ -13,7 +13,9 @@ The plan was reviewed twice before the RTL was written, each time by
 working concrete cases through it. Every finding below held for the plan.
 Its fix is now part of the specification, and the last column names the
 testbench run, model or flow run that covers it. Testbench runs are named
-by their ``+test=`` argument.
+by their ``+test=`` argument. R21 was found after release 1.0.1 by the
+message model with wrapping sequence numbers. Release 1.0.1 keeps the
+fault, and its fix is the walker ECO.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +160,17 @@ by their ``+test=`` argument.
      - The CRC is taken over the corrected data at the intake as at replay
        (2.2).
      - ``errors``; ``recovery``
+   * - R21
+     - Records follow a recovery, or the last skip that raised the kept
+       superseding number, for 2^31 headers with none superseded. The kept
+       number then reads as newer than every header, the next checkpoint
+       waits for it for ever, the saved head stops, the log fills and
+       ``fg_req_ready`` stays low.
+     - serious
+     - At the limit step of each checkpoint, a kept number older than the
+       checkpoint's head is set to that head less one, unless a candidate
+       arrives in the same cycle (6.4). The limit of that checkpoint is
+       taken before the change.
+     - message model, ``messages_stale_limit`` with the rule off; walker
+       age probe on the patched RTL (``make walker-age-eco``); mutants of
+       the new lines (``make eco-mutants``)

@@ -257,26 +257,26 @@ run.
 =============================  ==========================================  ===================  ==========  ======
 Run                            Change                                      Result               States      Time
 =============================  ==========================================  ===================  ==========  ======
-messages                       none                                        pass                 3,825,000   59 s
-messages_laps                  six writes, two laps, no drain check        pass                 23,831,170  180 s
-messages_progress              no power failure, six writes                pass                 686,232     10 s
-messages_no_renumber           tail set to ``e`` after recovery            discarded record     1,720,884   12 s
+messages                       none                                        pass                 3,896,098   46 s
+messages_laps                  six writes, two laps, no drain check        pass                 24,208,522  139 s
+messages_progress              no power failure, six writes                pass                 707,496     8 s
+messages_no_renumber           tail set to ``e`` after recovery            discarded record     1,751,890   10 s
                                                                            taken
-messages_no_checkpoint_wait    checkpoint does not wait for header ``m``   accepted write lost  687,267     5 s
-messages_no_noop               conflict leaves a hole, no power failure,   liveness violated    51,914      1 s
+messages_no_checkpoint_wait    checkpoint does not wait for header ``m``   accepted write lost  630,609     3 s
+messages_no_noop               conflict leaves a hole, no power failure,   liveness violated    54,078      1 s
                                no lap cover
-messages_stale_limit           superseding number not raised at the        deadlock             89,240      1 s
+messages_stale_limit           superseding number not raised at the        deadlock             89,240      0 s
                                checkpoint, no power failure
-messages_plain_superseding     plain compare for the superseding maximum   accepted write lost  3,784,404   27 s
-slice_pipe                     none                                        pass                 1,917,540   62 s
-slice_pipe_progress            five requests, liveness                     pass                 396,622     106 s
+messages_plain_superseding     plain compare for the superseding maximum   accepted write lost  3,838,114   21 s
+slice_pipe                     none                                        pass                 1,917,540   54 s
+slice_pipe_progress            five requests, liveness                     pass                 396,622     83 s
 slice_pipe_no_bypass_clear     no S3 bypass, writes to A only              clear erased a       1,105       0 s
                                                                            newer write
-slice_pipe_no_bypass_write     no S3 bypass, four requests                 write over a live    34,109      1 s
+slice_pipe_no_bypass_write     no S3 bypass, four requests                 write over a live    37,449      1 s
                                                                            entry
-slice_pipe_list_at_push        blocked list loaded at edge 5, four         read of stale home   44,991      2 s
+slice_pipe_list_at_push        blocked list loaded at edge 5, four         read of stale home   37,933      1 s
                                requests
-slice_pipe_reserve_four        conflict queue reserve of four              queue overflow       908,355     24 s
+slice_pipe_reserve_four        conflict queue reserve of four              queue overflow       944,741     23 s
 =============================  ==========================================  ===================  ==========  ======
 
 The copy without no-op records cannot complete a lap, because the first
@@ -332,7 +332,8 @@ them as follows. Each is needed for the checks to pass.
 - A command accepted by the media port is persistent, and commands to
   one line execute in acceptance order.
 - At each checkpoint the highest superseding number is raised to the
-  number before the head when it is older (section 5.3).
+  number before the head when it is older, after the checkpoint has taken
+  it as its limit (section 5.3).
 
 5.3 Superseding number across the wrap
 --------------------------------------
@@ -368,15 +369,22 @@ recovery, or the last skip that raised ``m``, with no replay lookup
 finding a superseded record. A stream of writes to lines that are not
 written again before they are replayed does this. The rule that follows
 is now part of the log replay engine specification, section 6.4, but
-the walker as built keeps ``m`` unchanged from one checkpoint to the
-next, so the design meets this deadlock. It is an open fault, listed in
-``signoff/pending`` as ``walker_superseding_age``.
+the walker of release 1.0.1 keeps ``m`` unchanged from one checkpoint to
+the next, so that design meets this deadlock. It is an open fault of that
+release, listed in ``signoff/pending`` as ``lre/walker_superseding_age``,
+and the walker ECO fixes it.
 
-The model raises ``m`` to ``h - 1`` when a checkpoint of head ``h`` is
-taken and ``m`` is not newer than ``h - 1``. A number below the head is
-already accepted, so this never delays a checkpoint, and it keeps ``m``
-between one below the head and the tail (section 2.3). Every run
-passes with this rule.
+The model follows the walker ECO. A checkpoint of head ``h`` takes ``m``
+as its limit as it stands, and then sets ``m`` to ``h - 1`` when ``m`` is
+older than ``h``, that is when ``m - h`` taken as a signed number is
+negative. A number below the head is already accepted, so this never
+delays a checkpoint, and it keeps ``m`` between one below the saved head
+and the tail (section 2.3), so the limit that a later checkpoint takes
+has not aged. The walker skips the change in a cycle in which a
+candidate arrives, and the candidate then raises ``m``. The model has no
+cycles, and a lookup that raises ``m`` is a rule of its own, which the
+verifier takes both before and after the checkpoint. Every run passes
+with this rule.
 
 6 Test cases
 ============

@@ -476,11 +476,15 @@ up to ``m`` has been accepted. A recovery from ``h`` then finds the newer
 copy of every line whose older record was skipped. The saved head takes
 ``h`` when the checkpoint is accepted.
 
-A kept number whose header has already been accepted when a checkpoint
-is formed holds back nothing, and it is dropped there. Without that step
-a kept number would age while records go on with none superseded, and
-after 2^31 headers the modulo compare would place it ahead of every new
-header, so the checkpoint would wait for ever and the log would fill.
+In the cycle after a checkpoint takes its head, it takes ``m`` as its
+limit, and a kept number that lies behind ``h`` is then set to ``h - 1``,
+unless a superseding record raises it in that same cycle. Every header
+behind the head has been accepted, so such a number holds back nothing.
+Without that step a kept number would age while records go on with none
+superseded, and after 2^31 headers the modulo compare would place it
+ahead of every new header, so the checkpoint would wait for ever and the
+log would fill. Release 1.0.1 lacks the step, and release 1.1 adds it by
+ECO.
 
 7 Media egress
 ==============

@@ -33,7 +33,8 @@ File                         Contents
 ===========================  ======================================================
 
 Six more files serve the project's own checks and are not part of the
-sign-off testbench.
+sign-off testbench of the design description. The walker ECO's sign-off
+configuration runs the age probe as an extra bench (section 2.7).
 
 ================================  =================================================
 File                              Contents
@@ -45,8 +46,8 @@ File                              Contents
 ``lre_netlist_clk_mux_tb.sv``     clock mux stimulus on the whole routed netlist
 ``lre_tb_handover_check.sv``      counts switches and reversals within a hand-over
 ``lre_walker_check.sv``           walker property, bound into ``lre_walker``
-``lre_walker_age_check.sv``       aged superseding number probe, bound into
-                                  ``lre_walker``
+``lre_walker_age_check.sv``       aged superseding number probe and candidate
+                                  check, bound into ``lre_walker``
 ================================  =================================================
 
 2 Models and checks
@@ -182,17 +183,103 @@ that run has no superseded record and still logs more than K plus
 ``LOG_SIZE`` headers. Every later change of the kept number is matched
 to its cause, and a checkpoint that waits more than 4096 cycles fails.
 
-On the design the number falls 2^31 behind the headers 256 headers
-later, the next checkpoint waits for ever, the log fills and the host
-port stops, so the run fails (``make walker-age``, in the simulator).
-This is an open fault of the walker, listed in ``signoff/pending`` as
-``walker_superseding_age``, and the target passes only while that row
-stands. ``make walker-age-fixed`` runs the same probe on a copy of the
-walker to which ``tests/cases/walker_superseding_clamp.sed`` adds the
-rule of section 6.4, a kept number before the checkpoint's head is set
-to the number below that head when the checkpoint is formed, and passes
-only with ``BENCH PASS``. With that copy the thirteen runs of section 3
-give the same log line for line as the design.
+In every run the probe also requires that a candidate newer than the
+kept number replaces it, whatever the checkpoint does in the same cycle.
+No run of section 3 meets a candidate at a checkpoint limit with the
+kept number behind the checkpoint's head, so ``+limit_candidate`` makes
+that case. At the first limit that meets a candidate, the kept number
+is set to the saved head less one, where the last checkpoint leaves it
+when no record has been superseded since, and released before the edge.
+Only a number whose header is accepted is replaced, so the limit waits
+for nothing either way and the run goes on as before. In the
+``conflicts`` run this happens once, at 14944.856 ns, before the age
+force.
+
+On the frozen design of release 1.0.1 the number falls 2^31 behind the
+headers 256 headers later, the next checkpoint waits for ever, the log
+fills and the host port stops, so the run fails (``make walker-age``,
+in the simulator). This is an open fault of that release, listed in
+``signoff/pending`` as ``lre/walker_superseding_age``, a key of the
+project's own that names the configuration ``lre``, and the target
+passes only while that row stands. ``make walker-age-fixed`` runs the
+same probe on a copy of the walker to which
+``tests/cases/walker_superseding_clamp.sed`` adds the rule of section
+6.4, a kept number before the checkpoint's head is set to the number
+below that head when the checkpoint is formed, and passes only with
+``BENCH PASS``. With that copy the thirteen runs of section 3 give the
+same log line for line as the design.
+
+2.7 Walker ECO
+--------------
+
+The walker ECO is a patch of ``lre_walker`` that ``make eco-rtl``
+applies to a copy of the RTL in ``build/eco1``, with a design
+description that names the copy. The targets below run the copy in the
+simulator. The results are those of one run of each.
+
+=============================  ================================================  ===========================
+Target                         Runs                                              Result
+=============================  ================================================  ===========================
+``make eco-bench``             the thirteen runs of section 3 on the frozen and  13 pass on both, same logs
+                               on the patched RTL, logs compared once the
+                               simulator's own lines are taken out
+``make eco-bench-case``        a log against a copy with one changed count, and  the change is reported, the
+                               against a copy whose simulator lines name the     moved lines are not
+                               patched copy at other lines
+``make walker-property-eco``   section 2.5 on the patched RTL                    13 pass, 12 evaluate it
+``make walker-age-eco``        section 2.6 on the patched RTL                    pass
+``make eco-mutants``           seven mutants of the new lines                    4 killed, 3 equivalent
+=============================  ================================================  ===========================
+
+``make walker-age-eco`` passes only with ``BENCH PASS``, the kept number
+set at a checkpoint after the age force and the candidate taken at the
+limit. It fails when the probe fails, whatever ``signoff/pending`` says,
+and it fails when a row of ``signoff/pending`` names ``lre_eco1`` or
+stands under the bare key ``walker_superseding_age``. The same probe is
+an extra bench of ``signoff/lre_eco1.toml``, and the target fails when
+that bench is missing or has other plusargs. The sign-off coverage check
+runs it on the RTL with the probe bound. The mutant check simulates a
+flattened ``lre_top`` with no walker module, where the probe binds to
+nothing, so its mutants of the walker are judged by the port-level runs
+alone, and the mutants of the new lines by ``make eco-mutants``.
+
+``make eco-mutants`` applies each of ``tests/cases/walker_eco_*.sed`` to
+the patched walker and runs the probe and the thirteen runs on the
+result. A mutant is killed when a run fails. The results are listed
+below.
+
+======================  ====================================  ============================================
+Mutant                  Change                                Result
+======================  ====================================  ============================================
+``condition_inverted``  the clamp's condition inverted        killed by the probe, candidate check and
+                                                              checkpoint wait
+``candidate_dropped``   ``&& !candidate_q`` removed           killed by the probe, candidate check only
+``at_or_behind``        ``< 0`` made ``<= 0``                 equivalent, every run passes
+``ahead``               ``< 0`` made ``> 0``                  killed by the probe, checkpoint wait
+``head``                ``cp_head - 1'b1`` made ``cp_head``   equivalent, every run passes
+``head_less_two``       ``cp_head - 1'b1`` made               equivalent, every run passes
+                        ``cp_head - 2'd2``
+``no_assignment``       the assignment removed                killed by the probe, checkpoint wait
+======================  ====================================  ============================================
+
+No mutant fails a run of section 3, since none of those runs meets an
+aged number or a candidate at a limit with the kept number behind the
+head. Without ``+limit_candidate`` the probe passes with
+``candidate_dropped`` too.
+
+The three equivalent mutants leave the kept number at a value from the
+head less two to the head, where the design leaves the head less one.
+The checkpoint that makes the change has already taken its limit. The
+next checkpoint is formed only after the head has passed the saved head,
+which is by then this checkpoint's head, and the head never passes the
+commit count, so every one of these values is accepted and ends that
+checkpoint's wait in its first cycle. Every record below the head has
+retired, and its candidate has arrived, by the limit, so a later
+candidate is for a record at or after the head and names a newer one.
+It raises any of these values to the same number. With no candidate at
+the next limit, every one of them lies behind the next head and is set
+to that head less one. The two walkers then hold the same state, and no
+output differs.
 
 3 Runs
 ======

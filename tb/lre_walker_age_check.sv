@@ -13,6 +13,7 @@ module lre_walker_age_check
   input logic             engine_open,
   input logic [2:0]       cp_state,
   input logic             candidate_q,
+  input logic [SEQ_W-1:0] candidate_entry_q,
   input logic             host_header_accepted,
   input logic [SEQ_W-1:0] commit_seq,
   input logic [SEQ_W-1:0] highest_superseding,
@@ -34,11 +35,13 @@ module lre_walker_age_check
   longint force_after = 0;
   longint wait_limit  = 4096;
   bit     enabled;
+  bit     limit_enabled;
 
   initial begin
     enabled = $value$plusargs("age_superseding=%d", margin);
     if ($value$plusargs("age_after=%d", force_after)) ;
     if ($value$plusargs("age_wait_limit=%d", wait_limit)) ;
+    limit_enabled = $test$plusargs("limit_candidate");
   end
 
   // Headers of the open session
@@ -83,6 +86,43 @@ module lre_walker_age_check
   end
 
   // ==================================================================
+  // Candidate at a checkpoint limit
+  // ==================================================================
+
+  // At the first checkpoint limit that meets a candidate, the kept number
+  // is set back to the saved head less one, where the last checkpoint
+  // leaves it when no record is superseded after it. Only a number whose
+  // header is accepted is set back, so the limit waits for nothing either
+  // way. The force is released before the edge, so the candidate and the
+  // checkpoint then act on it together.
+  logic [SEQ_W-1:0] limit_value;
+  logic [SEQ_W-1:0] limit_entry;
+  bit               limit_forced = 1'b0;
+  bit               limit_judged = 1'b0;
+  bit               limit_edge   = 1'b0;
+
+  initial begin
+    #1;
+    if (limit_enabled) begin
+      forever begin
+        @(negedge clk);
+        if (!forced && rst_n === 1'b1 && engine_open === 1'b1 && cp_state === CHECKPOINT_LIMIT && candidate_q === 1'b1
+            && $signed(commit_seq - highest_superseding) > 0
+            && $signed(candidate_entry_q - (saved_head - 1'b1)) > 0) break;
+      end
+      limit_value = saved_head - 1'b1;
+      limit_entry = candidate_entry_q;
+      $display("PROBE limit_candidate: kept number %h set to %h at the checkpoint limit of head %h, candidate %h, commit %h, at %0.3f ns",
+               highest_superseding, limit_value, cp_head, limit_entry, commit_seq, $realtime);
+      limit_edge = 1'b1;
+      force lre_walker.highest_superseding = limit_value;
+      #0.01;
+      release lre_walker.highest_superseding;
+      limit_forced = 1'b1;
+    end
+  end
+
+  // ==================================================================
   // Kept number after the force
   // ==================================================================
 
@@ -100,7 +140,30 @@ module lre_walker_age_check
   longint           waiting    = 0;
   longint           longest    = 0;
 
+  logic [SEQ_W-1:0] entry_before;
+  logic             open_before;
+
   always @(posedge clk) begin
+    // A candidate newer than the kept number replaces it, whatever the
+    // checkpoint does in the same cycle. The edge after the limit force
+    // is skipped, since the force set the number under the check.
+    if (limit_edge) begin
+      limit_edge = 1'b0;
+    end else begin
+      if (rst_n === 1'b1 && open_before === 1'b1 && engine_open === 1'b1 && candidate_before === 1'b1
+          && $signed(entry_before - kept) > 0 && highest_superseding !== entry_before) begin
+        fail($sformatf("walker: candidate %h newer than the kept number %h was lost, kept number %h at the checkpoint of head %h",
+                       entry_before, kept, highest_superseding, cp_head));
+      end
+      if (limit_forced && !limit_judged) begin
+        limit_judged = 1'b1;
+        if (candidate_before === 1'b1 && kept === limit_value && highest_superseding === limit_entry) begin
+          $display("PROBE limit_candidate: candidate %h taken at the checkpoint limit of head %h, at %0.3f ns",
+                   limit_entry, cp_head, $realtime);
+        end
+      end
+    end
+
     if (forced && rst_n === 1'b1) begin
       if (highest_superseding !== kept) begin
         if (candidate_before === 1'b1) begin
@@ -146,9 +209,14 @@ module lre_walker_age_check
     kept             = highest_superseding;
     state_before     = cp_state;
     candidate_before = candidate_q;
+    entry_before     = candidate_entry_q;
+    open_before      = engine_open;
   end
 
   final begin
+    if (limit_enabled && !limit_forced) begin
+      $display("PROBE limit_candidate: no checkpoint limit met a candidate");
+    end
     if (!enabled) begin
     end else if (!forced) begin
       $display("PROBE superseding_age: not forced, no quiet point after %0d headers", force_after);
@@ -166,6 +234,7 @@ bind lre_walker lre_walker_age_check u_age_check (
   .engine_open          (engine_open),
   .cp_state             (cp_state),
   .candidate_q          (candidate_q),
+  .candidate_entry_q    (candidate_entry_q),
   .host_header_accepted (host_header_accepted),
   .commit_seq           (commit_seq),
   .highest_superseding  (highest_superseding),

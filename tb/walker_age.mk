@@ -12,14 +12,16 @@ PYTHON ?= python3
 .PHONY: walker-age walker-age-fixed
 
 WALKER_AGE_DIR     ?= $(BUILD)/walker_age
-WALKER_AGE_KEY     := walker_superseding_age
+WALKER_AGE_KEY     := lre/walker_superseding_age
 WALKER_AGE_PENDING := signoff/pending
 
 # The conflicts run has no superseded record after its 2295th header,
 # so the forced number ages with nothing to replace it and the log
-# still takes more than K + LOG_SIZE (256 + 1024) headers after it
+# still takes more than K + LOG_SIZE (256 + 1024) headers after it.
+# Before that, its one checkpoint limit that meets a candidate is taken
+# with the kept number set back behind the head.
 WALKER_AGE_RUN   := +test=conflicts +seed=4 +period_ns=0.8333
-WALKER_AGE_PROBE := +age_superseding=256 +age_after=2300
+WALKER_AGE_PROBE := +age_superseding=256 +age_after=2300 +limit_candidate
 
 WALKER_AGE_RTL    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 WALKER_AGE_BENCH  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -48,8 +50,9 @@ WALKER_AGE_VERDICT = \
 # RTL of the design description
 # ==================================================================
 
-# The frozen walker fails this probe, so a failure passes only while
-# signoff/pending lists it
+# The frozen walker of release 1.0.1 fails this probe, so a failure
+# passes only while signoff/pending lists it under the key of that
+# configuration
 walker-age:
 	@mkdir -p $(WALKER_AGE_DIR)
 	@test -n "$(WALKER_AGE_RTL)" -a -n "$(WALKER_AGE_BENCH)" || { echo "walker age: no files in design.json"; exit 1; }

@@ -664,20 +664,22 @@ begin
   head := seq_plus(head, 1);
 end;
 
--- Either trigger of the checkpoint may come at any time. A superseding
--- number older than the head is raised to the number before it, since a
--- number left behind by more than half the number space reads as newer
--- than every header and the wait never ends.
+-- Either trigger of the checkpoint may come at any time. The limit is
+-- the superseding number as it stands. A number older than the head is
+-- then set to the number before the head, since a number left behind by
+-- more than half the number space reads as newer than every header and
+-- a later wait would never end. A lookup that raises the number is a
+-- rule of its own, before or after this one.
 rule "walker checkpoint"
   mode = OPEN & cp_state = CP_IDLE & seq_newer(head, saved_head)
 ==>
 begin
-  if LIMIT_FOLLOWS_HEAD & !seq_newer(superseding, seq_plus(head, SEQ_SPACE - 1)) then
-    superseding := seq_plus(head, SEQ_SPACE - 1);
-  end;
   cp_state := CP_WAIT;
   cp_head := head;
   cp_wait := superseding;
+  if LIMIT_FOLLOWS_HEAD & seq_ahead(head, superseding) >= SEQ_SPACE / 2 then
+    superseding := seq_plus(head, SEQ_SPACE - 1);
+  end;
 end;
 
 rule "walker checkpoint issue"
