@@ -13,6 +13,9 @@ include model/murphi/model.mk
 include tb/walker_property.mk
 include tb/walker_age.mk
 include scripts/rate_switch.mk
+include eco/eco.mk
+include scripts/eco_checks.mk
+include tb/eco_bench.mk
 
 .PHONY: all ci test bench clock-mux-bench model-test early signoff check-route check-route-case eqcheck-routed
 
@@ -52,7 +55,8 @@ clock-mux-bench:
 model-test:
 	python3 -m unittest discover -s model
 
-test: model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed
+test: model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed \
+      eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants
 
 # Checks of the routed netlist and database beside those of checks.mk
 checks: check-rate-switch check-arcs
@@ -88,8 +92,10 @@ eqcheck-routed: $(PNR_DIR)/final.v
 # The layout waits for synthesis, since its stages hash the netlist
 # without depending on it.
 CI_JOBS    ?= 6
-CI_SOURCES := model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed
+CI_SOURCES := model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed \
+              eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants
 CI_LAYOUT  := eqcheck final util util_routed check-route check-route-case eqcheck-routed early
+CI_ECO     := eco-layout eco-check-route eco-eqcheck eco-eqcheck-routed
 
 .PHONY: ci-sources ci-layout
 
@@ -97,23 +103,33 @@ CI_LAYOUT  := eqcheck final util util_routed check-route check-route-case eqchec
 # reads, which a parallel make must be told
 $(PNR_DIR)/floorplan_geometry.tcl: $(PNR_DIR)/floorplan.odb ;
 
+# The patched RTL is copied once, ahead of both chains. The ECO runs on
+# the layout's routed database once that has passed its checks, through
+# its detailed route and final netlist, whose equivalence is proven with
+# the patched RTL's synthesis, and that with the patched RTL.
 ci:
+	$(MAKE) eco-rtl
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-sources ci-layout
 
 ci-sources: $(CI_SOURCES)
 
 ci-layout:
-	$(MAKE) synth
+	$(MAKE) synth eco-synth eco-logic
 	$(MAKE) $(CI_LAYOUT)
+	$(MAKE) -j 2 --output-sync=target $(CI_ECO)
 
 # ==================================================================
 # Whole sign-off
 # ==================================================================
 
-# Every result from the sources to GDS, the command and the project's
-# own checks. The checks run whatever the command's verdict.
-signoff: synth final $(PNR_DIR)/final.gds
+# Every result from the sources to GDS: the frozen design's layout
+# (release 1.0.1, run r09), the walker ECO on its routed database, the
+# command on the ECO's configuration and the project's own checks on the
+# ECO's layout. The checks run whatever the command's verdict.
+ECO_CONFIG := signoff/lre_eco1.toml
+
+signoff: synth final $(PNR_DIR)/final.gds eco-rtl eco-synth eco-logic eco-final eco-gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/lre -j 4 || status=1; \
-	$(MAKE) -k checks eqcheck-routed || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/lre_eco1 -j 4 || status=1; \
+	$(MAKE) -k eco-checks eco-eqcheck eco-eqcheck-routed || status=1; \
 	exit $$status

@@ -36,6 +36,14 @@ FLOORPLAN_CELL_AREA ?= 12405.0
 PNR_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SDC_DIR=$(PNR_SDC_DIR) \
           PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) -exit
 
+# Finished layout that the own checks and the hand-off read. No rule
+# names a file in LAYOUT_DIR, so that it may point at a saved run or at
+# an ECO's folder (LAYOUT_DIR=build/eco1/pnr) without starting a stage
+# there, which PNR_DIR on the command line would.
+LAYOUT_DIR ?= $(PNR_DIR)
+LAYOUT_RUN  = PNR_DIR=$(LAYOUT_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SDC_DIR=$(PNR_SDC_DIR) \
+              PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) -exit
+
 .PHONY: floorplan place clock_tree cts cts_trial global_route antenna detailed_route route eco fill final gds
 .PHONY: pictures util util_routed pnr_timing cts_timing route_timing final_timing FORCE
 
@@ -230,9 +238,9 @@ util_routed: $(PNR_DIR)/final.def
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Built from the final database in PNR_DIR and never committed. The
+# Built from the final database in LAYOUT_DIR and never committed. The
 # views follow a hash of that database and start no layout stage, so a
-# saved run serves as well (PNR_DIR=build/r07); the layout must have
+# saved run serves as well (LAYOUT_DIR=build/r07); the layout must have
 # reached GDS. Each mode's constraints are written out on the routed
 # layout with every helper call and variable resolved, so that they
 # stand alone. The timing models are written in a session a mode and
@@ -242,9 +250,9 @@ util_routed: $(PNR_DIR)/final.def
 HANDOFF_DIR         ?= $(BUILD)/handoff
 HANDOFF_SDC_DIR      = $(HANDOFF_DIR)/model_sdc
 HANDOFF_MODEL_MODES ?= full derated
-HANDOFF_DATABASE     = $(addprefix $(PNR_DIR)/,final.odb final.def final.gds)
+HANDOFF_DATABASE     = $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.gds)
 HANDOFF_HASH         = $(HANDOFF_DIR)/database.sha256
-HANDOFF_RUN          = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) $(PNR_RUN)
+HANDOFF_RUN          = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) $(LAYOUT_RUN)
 
 HANDOFF_SPEFS  := $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/lre_top_$(corner).spef)
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(PNR_CORNERS), \
@@ -265,7 +273,7 @@ $(HANDOFF_HASH): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_DIR)/lre_top.gds: $(HANDOFF_HASH)
-	cp $(PNR_DIR)/final.gds $@
+	cp $(LAYOUT_DIR)/final.gds $@
 
 $(HANDOFF_DIR)/sdc/lre_%.sdc: $(HANDOFF_HASH) flow/handoff_constraints.tcl $(PNR_SDCS)
 	@mkdir -p $(@D)
@@ -284,7 +292,7 @@ $(HANDOFF_DIR)/lre_top.v $(HANDOFF_DIR)/lre_top_pg.v $(HANDOFF_DIR)/lre_top_abst
 
 # Antenna areas of the cell pins that each port reaches
 $(HANDOFF_DIR)/lre_top.lef: $(HANDOFF_DIR)/lre_top_abstract.lef flow/handoff_antenna.py
-	$(PYTHON) flow/handoff_antenna.py --abstract $< --def $(PNR_DIR)/final.def \
+	$(PYTHON) flow/handoff_antenna.py --abstract $< --def $(LAYOUT_DIR)/final.def \
 	  $(addprefix --lef ,$(GDS_LEFS)) --output $@ || { rm -f $@; exit 1; }
 
 $(HANDOFF_SPEFS) &: $(HANDOFF_HASH) flow/handoff_parasitics.tcl
@@ -315,7 +323,7 @@ $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(PNR_CORNERS),$(eval $(c
 HANDOFF_CHECK_DIR    = $(HANDOFF_DIR)/check
 HANDOFF_CHECK_PORTS ?= fg_req_valid fg_req_data[255] mem_rsp_valid ahb_hwdata[0] \
                        fg_req_ready fg_rsp_data[0] mem_cmd_valid ahb_hrdata[31]
-HANDOFF_SESSION      = HANDOFF_DIR=$(HANDOFF_DIR) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+HANDOFF_SESSION      = HANDOFF_DIR=$(HANDOFF_DIR) PNR_DIR=$(LAYOUT_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
                        PNR_SDC_DIR=$(PNR_SDC_DIR) PNR_THREADS=$(PNR_THREADS) \
                        $(OPENROAD_CMD) -no_init -exit scripts/handoff_session.tcl
 HANDOFF_READ_VIEWS   = $(HANDOFF_DIR)/lre_top.v $(HANDOFF_SPEFS) scripts/handoff_session.tcl flow/setup.tcl
@@ -409,7 +417,7 @@ handoff-check-model-case: $(HANDOFF_CHECK_DIR)/model_full_slow.arcs $(HANDOFF_DI
 # The final database is read as it stands and never rebuilt here. The
 # case holds one XOR cell whose fast view lacks its B to Y groups, and
 # the check must fail on it and name that miss.
-ARCS_REPORT   ?= $(PNR_DIR)/arcs.rpt
+ARCS_REPORT   ?= $(LAYOUT_DIR)/arcs.rpt
 ARCS_CASE_DIR ?= $(BUILD)/arcs_case
 ARCS_CASE      = ARCS_NETLIST=tests/cases/xor_arc.v ARCS_TOP=xor_arc \
                  ARCS_LIBERTY_SLOW=tests/cases/xor_arc_slow.lib ARCS_LIBERTY_FAST=tests/cases/xor_arc_fast.lib \
@@ -419,7 +427,7 @@ ARCS_CASE      = ARCS_NETLIST=tests/cases/xor_arc.v ARCS_TOP=xor_arc \
 
 check-arcs:
 	@mkdir -p $(dir $(ARCS_REPORT))
-	ARCS_REPORT=$(ARCS_REPORT) $(PNR_RUN) flow/report_arcs.tcl > $(ARCS_REPORT:.rpt=.log) 2>&1 \
+	ARCS_REPORT=$(ARCS_REPORT) $(LAYOUT_RUN) flow/report_arcs.tcl > $(ARCS_REPORT:.rpt=.log) 2>&1 \
 	  || { tail -n 30 $(ARCS_REPORT:.rpt=.log); exit 1; }
 
 check-arcs-case:

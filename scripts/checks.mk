@@ -12,6 +12,8 @@ include tools/tools.mk
 endif
 
 BUILD      ?= build
+PNR_DIR    ?= $(BUILD)/pnr
+LAYOUT_DIR ?= $(PNR_DIR)
 CHECKS     := $(BUILD)/checks
 PYTHON     ?= python3
 YOSYS      ?= yosys
@@ -65,7 +67,7 @@ $(CHECKS)/gate_models_vt.v: $(wildcard tb/cells/ICG*_R.sv)
 # Clock tree insertion delay, skew and phases
 # ==================================================================
 
-CLOCK_DEF     ?= $(BUILD)/pnr/final.def
+CLOCK_DEF     ?= $(LAYOUT_DIR)/final.def
 CLOCK_SPEF    ?=
 CLOCK_MODES   := full derated shift
 CLOCK_CORNERS := slow fast
@@ -108,7 +110,11 @@ check-clock-tree-case:
 # SLVT share
 # ==================================================================
 
-SLVT_INPUT ?= $(firstword $(wildcard $(BUILD)/pnr/final.def) $(BUILD)/synth/lre_top.v)
+# The synthesized netlist stands in only for the flow's own folder
+# before it reaches the final stage. Another folder without a final DEF
+# cannot be judged.
+SLVT_INPUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) \
+                $(if $(filter $(PNR_DIR),$(LAYOUT_DIR)),$(BUILD)/synth/lre_top.v,$(LAYOUT_DIR)/final.def))
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(SLVT_INPUT)
@@ -120,8 +126,11 @@ check-slvt-case:
 # Scan shift through every chain
 # ==================================================================
 
-SCAN_DEF ?= $(firstword $(wildcard $(BUILD)/pnr/final.def) $(BUILD)/pnr/scan_stitch.def)
-SCAN_MAP ?= $(BUILD)/pnr/scan_chains.txt
+# An ECO that adds no register keeps the chains of the layout it
+# started from and writes no map, so a folder without one is traced
+# against the flow's own map. The trace fails if they differ.
+SCAN_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/scan_stitch.def)
+SCAN_MAP ?= $(firstword $(wildcard $(LAYOUT_DIR)/scan_chains.txt) $(PNR_DIR)/scan_chains.txt)
 
 # $(call scan_shift,NETLIST,MAP,FILES,NAME): trace, then shift. The
 # status is the worse of the two steps.
@@ -160,8 +169,9 @@ check-scan-case: $(CHECKS)/kit_cells.v
 
 # The routed netlist of the layout being judged. Without it the check
 # cannot run, and no other netlist stands in.
-XRESET_NETLIST ?= $(PNR_DIR)/final.v
-CHECK_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XRESET_NETLIST ?= $(LAYOUT_DIR)/final.v
+CHECK_DESIGN   ?= design.json
+CHECK_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 XRESET_FILES    = $(CHECKS)/kit_cells.v $(GATE_MODELS) $(SRAM_MODELS) $(XRESET_NETLIST)
 
 # $(call xreset,FILES,NAME,PLUSARGS)
@@ -193,7 +203,7 @@ check-xreset-case:
 
 # The testbench's read_stream run gives the four port rates and its
 # workload run the media rate
-CHECK_BENCH    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_BENCH    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 PORT_RATE_LOGS ?= $(CHECKS)/bench_read_stream.log $(CHECKS)/bench_workload.log
 
 .PHONY: check-bench-run

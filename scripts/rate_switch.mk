@@ -10,8 +10,7 @@
 # the phases seen here are logical only. Their static figures come
 # from timing analysis of the layout.
 
-PNR_DIR                  ?= $(BUILD)/pnr
-RATE_SWITCH_NETLIST      ?= $(PNR_DIR)/final.v
+RATE_SWITCH_NETLIST      ?= $(LAYOUT_DIR)/final.v
 RATE_SWITCH_DIR          ?= $(BUILD)/rate_switch
 RATE_SWITCH_BENCH_SEEDS  ?= 10
 RATE_SWITCH_MUX_SEEDS    ?= 1 2 3 4

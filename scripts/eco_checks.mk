@@ -1,0 +1,126 @@
+# ------------------------------------------------------------------
+# eco_checks.mk: gate-level bench runs and the ECO's own checks
+# ------------------------------------------------------------------
+
+# Included from the top Makefile after eco/eco.mk. The cell models, the
+# simulator call and the probe's settings come from scripts/checks.mk
+# and tb/walker_age.mk.
+
+.PHONY: netlist-wrap netlist-wrap-case netlist-walker-age eco-checks
+
+# ==================================================================
+# Bench runs on a routed netlist
+# ==================================================================
+
+# The design description holds twelve runs, which sign-off's netlist
+# check runs. These two run beside them on LAYOUT_DIR's routed netlist
+# with the cell models of check-xreset. Status 1 is a miss, 2 a run
+# without a verdict.
+NETLIST_BENCH_DIR     ?= $(CHECKS)/netlist_bench
+NETLIST_BENCH_NETLIST ?= $(LAYOUT_DIR)/final.v
+NETLIST_WRAP_RUN      := +test=wrap +seed=13
+NETLIST_MODELS         = $(CHECKS)/kit_cells.v $(GATE_MODELS) $(SRAM_MODELS)
+
+# $(call netlist_wrap,NETLIST,DIR): sets rc to 0 on BENCH PASS, 1 on
+# BENCH FAIL and 2 on a run without a verdict
+netlist_wrap = mkdir -p $(2); \
+  printf '%s\n' $(NETLIST_MODELS) $(1) $(CHECK_BENCH) > $(2)/wrap_files.f; \
+  echo "netlist wrap: netlist $(1)"; \
+  log=$(2)/wrap.log; start=$$(date +%s); \
+  $(call CHECK_SIM,$(2)/wrap_files.f,lre_tb,$(NETLIST_WRAP_RUN)) > $$log 2>&1; rc=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  grep -E '^(STATS|ERROR)' $$log | head -10; \
+  if [ $$rc -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE '^(BENCH FAIL|ERROR )' $$log; then \
+    rc=0; echo "netlist wrap: PASS in $$seconds s"; \
+  elif grep -qx 'BENCH FAIL' $$log; then \
+    rc=1; echo "netlist wrap: FAIL in $$seconds s, see $$log"; \
+  else \
+    tail -5 $$log; echo "netlist wrap: no verdict (exit $$rc), see $$log"; rc=2; \
+  fi
+
+netlist-wrap: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
+	@test -s $(NETLIST_BENCH_NETLIST) || { echo "netlist wrap: no netlist $(NETLIST_BENCH_NETLIST)"; exit 2; }
+	@$(call netlist_wrap,$(NETLIST_BENCH_NETLIST),$(NETLIST_BENCH_DIR)); exit $$rc
+
+# A copy of the netlist with the output of one flop of the walker's
+# commit number left open must fail the run
+NETLIST_WRAP_CASE     := tests/cases/netlist_open_flop.sed
+NETLIST_WRAP_CASE_DIR  = $(NETLIST_BENCH_DIR)/case
+
+netlist-wrap-case: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
+	@test -s $(NETLIST_BENCH_NETLIST) || { echo "netlist wrap case: no netlist $(NETLIST_BENCH_NETLIST)"; exit 2; }
+	@mkdir -p $(NETLIST_WRAP_CASE_DIR)
+	@sed -f $(NETLIST_WRAP_CASE) $(NETLIST_BENCH_NETLIST) > $(NETLIST_WRAP_CASE_DIR)/open_flop.v
+	@! cmp -s $(NETLIST_BENCH_NETLIST) $(NETLIST_WRAP_CASE_DIR)/open_flop.v \
+	  || { echo "netlist wrap case: the edit did not apply"; exit 2; }
+	@$(call netlist_wrap,$(NETLIST_WRAP_CASE_DIR)/open_flop.v,$(NETLIST_WRAP_CASE_DIR)); $(call expect_miss,netlist wrap)
+
+# The probe binds into lre_walker, which a netlist does not hold, so the
+# netlist's walker registers are given that name by
+# tb/lre_netlist_walker.sv and the probe binds there unchanged. The
+# frozen walker fails the probe (signoff/pending lists it), so a failure
+# is expected on the flow's own layout and passes only if the checkpoint
+# is seen to wait. The ECO's layout must pass (NETLIST_AGE_EXPECT=pass).
+NETLIST_AGE_EXPECT ?= fail
+NETLIST_AGE_TOP    := lre_netlist_walker_age_tb
+NETLIST_AGE_PINS    = $(NETLIST_BENCH_DIR)/walker_pins.sv
+NETLIST_AGE_FILES   = $(filter %/lre_pkg.sv,$(CHECK_RTL)) $(NETLIST_MODELS) $(NETLIST_BENCH_NETLIST) $(NETLIST_AGE_PINS) \
+                      $(CHECK_BENCH) tb/lre_walker_age_check.sv tb/lre_netlist_walker.sv tb/$(NETLIST_AGE_TOP).sv
+
+netlist-walker-age: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
+	@case "$(NETLIST_AGE_EXPECT)" in pass|fail) ;; \
+	  *) echo "netlist walker age: NETLIST_AGE_EXPECT is '$(NETLIST_AGE_EXPECT)', not pass or fail"; exit 2;; esac
+	@test -s $(NETLIST_BENCH_NETLIST) || { echo "netlist walker age: no netlist $(NETLIST_BENCH_NETLIST)"; exit 2; }
+	@mkdir -p $(NETLIST_BENCH_DIR)
+	@$(PYTHON) scripts/netlist_walker_pins.py --netlist $(NETLIST_BENCH_NETLIST) --scope $(NETLIST_AGE_TOP).u_bench.dut \
+	  --output $(NETLIST_AGE_PINS) || exit 2
+	@printf '%s\n' $(NETLIST_AGE_FILES) > $(NETLIST_BENCH_DIR)/walker_age_files.f
+	@echo "netlist walker age: netlist $(NETLIST_BENCH_NETLIST), expected to $(NETLIST_AGE_EXPECT)"
+	@log=$(NETLIST_BENCH_DIR)/walker_age.log; start=$$(date +%s); \
+	$(call CHECK_SIM,$(NETLIST_BENCH_DIR)/walker_age_files.f,$(NETLIST_AGE_TOP),$(WALKER_AGE_RUN) $(WALKER_AGE_PROBE)) \
+	  > $$log 2>&1; rc=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	$(call WALKER_AGE_VERDICT,$$log); \
+	[ $$verdict != none ] || exit 2; \
+	grep '^PROBE ' $$log; \
+	grep -m 3 '^ERROR' $$log; \
+	grep -q '^PROBE netlist: .* forced on the QN pins ' $$log \
+	  || { echo "netlist walker age: no force reached the flops, see $$log"; exit 2; }; \
+	! grep -q '^PROBE limit_candidate: no checkpoint limit met a candidate' $$log \
+	  || echo "netlist walker age: the run met no checkpoint limit with a candidate, so that case is not judged"; \
+	if [ $$verdict = fail ] && [ $(NETLIST_AGE_EXPECT) = fail ]; then \
+	  grep -q '^ERROR .*walker: checkpoint of head .* waits ' $$log \
+	    || { echo "netlist walker age: FAIL without the checkpoint wait, see $$log"; exit 1; }; \
+	  echo "netlist walker age: FAIL as expected, the checkpoint waits, in $$seconds s"; \
+	elif [ $$verdict = pass ] && [ $(NETLIST_AGE_EXPECT) = pass ]; then \
+	  grep -q '^PROBE superseding_age: kept number .* set to ' $$log \
+	    || { echo "netlist walker age: PASS but no checkpoint set the kept number, see $$log"; exit 1; }; \
+	  echo "netlist walker age: PASS in $$seconds s"; \
+	else \
+	  echo "netlist walker age: $$verdict, expected to $(NETLIST_AGE_EXPECT), in $$seconds s, see $$log"; exit 1; \
+	fi
+
+# ==================================================================
+# Own checks of the ECO's layout
+# ==================================================================
+
+# Every own check, both bench runs and the hand-off with its read-back,
+# on the ECO's folder. The bench runs take the patched RTL's design
+# description, and every result is written beside the ECO's layout, so
+# that the frozen design's stay as they are. The checks run whatever
+# the verdict of one of them.
+ECO_CHECKS_DIR    ?= $(ECO_DIR)/checks
+ECO_HANDOFF_DIR   ?= $(ECO_DIR)/handoff
+ECO_CHECK_SETTINGS = LAYOUT_DIR=$(ECO_PNR_DIR) CHECK_DESIGN=$(ECO_DESIGN) CHECKS=$(ECO_CHECKS_DIR) \
+                     RATE_SWITCH_DIR=$(ECO_CHECKS_DIR)/rate_switch ARCS_REPORT=$(ECO_CHECKS_DIR)/arcs.rpt
+
+eco-checks:
+	@for file in $(addprefix $(ECO_PNR_DIR)/,final.odb final.def final.v final.gds) $(ECO_DESIGN); do \
+	  test -f $$file || { echo "eco-checks: $$file is missing"; exit 2; }; \
+	done
+	@status=0; \
+	$(MAKE) -k checks check-rate-switch check-arcs netlist-wrap netlist-walker-age $(ECO_CHECK_SETTINGS) \
+	  NETLIST_AGE_EXPECT=pass || status=1; \
+	$(MAKE) handoff handoff-check $(ECO_CHECK_SETTINGS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco-checks: PASS"; else echo "eco-checks: FAIL"; fi; \
+	exit $$status
