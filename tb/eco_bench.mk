@@ -131,9 +131,9 @@ walker-property-eco: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory walker-property WALKER_RTL='$(ECO_BENCH_RTL)' WALKER_PROPERTY_DIR=$(WALKER_PROPERTY_ECO_DIR)
 
 # The patched walker must pass the probe whatever signoff/pending says,
-# and no row may stand for its configuration. The row of release 1.0.1
-# without its configuration's name would be read for both, so it fails
-# here too. The ECO's sign-off must run the same probe as an extra bench.
+# and no row of its configuration may stand for the probe or for the
+# bench checks that run it. The row of release 1.0.1 without its
+# configuration's name would be read for both, so it fails here too. The ECO's sign-off must run the same probe as an extra bench.
 WALKER_AGE_ECO_DIR ?= $(WALKER_AGE_DIR)/eco
 
 walker-age-eco: $(ECO_DESIGN)
@@ -151,8 +151,10 @@ walker-age-eco: $(ECO_DESIGN)
 	$(call CHECK_SIM,$(WALKER_AGE_ECO_DIR)/files.f,lre_tb,$(WALKER_AGE_RUN) $(WALKER_AGE_PROBE)) > $$log 2>&1; rc=$$?; \
 	$(call WALKER_AGE_VERDICT,$$log); \
 	grep '^PROBE ' $$log; \
-	rows=$$(awk '!/^#/ && NF { key = $$1; name = key; sub(/[:\/].*/, "", name); gsub(/\*/, ".*", name); \
-	  if ("$(ECO_CONFIG_NAME)" ~ ("^" name "$$") || key == "walker_superseding_age") print key }' $(WALKER_AGE_PENDING)); \
+	rows=$$(awk '!/^#/ && NF { key = $$1; name = key; sub(/[:\/].*/, "", name); \
+	  item = substr(key, length(name) + 2); gsub(/\*/, ".*", name); \
+	  if (("$(ECO_CONFIG_NAME)" ~ ("^" name "$$") && item ~ /^(walker|bench|gatesim|coverage|mutants|\*)/) \
+	      || key == "walker_superseding_age") print key }' $(WALKER_AGE_PENDING)); \
 	if [ -n "$$rows" ]; then \
 	  echo "walker age eco: $(WALKER_AGE_PENDING) lists" $$rows "for $(ECO_CONFIG_NAME)"; status=1; \
 	fi; \
