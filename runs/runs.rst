@@ -37,6 +37,8 @@ r09  c48df64       synthesis                -54.0 (ideal)   -2,798    n/a       
 r09  c48df64       clock tree and repair    +8.7            0         +7.0       n/a       n/a  n/a            n/a
 r09  c48df64       global route             +12.5           0         +9.3       1         n/a  n/a            n/a
 r09  c48df64       routed, ECO, extracted   +26.5           0         +15.0      1         0    98,296         62.40%
+r10  c48df64, eco  walker ECO, global route  +10.5           0         +13.6      n/a       n/a  n/a            n/a
+r10  c48df64, eco  routed, fill, extracted   +15.4           0         +15.0      n/a       0    98,501         62.45%
 ===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
 
 The layout of r03 was made from a copy of a netlist synthesized from the
@@ -66,6 +68,14 @@ the end of global routing, which detailed routing resolved.
 
 The runs that took the sequence numbers across the 32-bit wrap made no
 layout and are recorded in ``wrap_verification.rst``. They found the
-walker fault that ``signoff/pending`` lists as ``walker_superseding_age``.
+walker fault that ``signoff/pending`` lists as
+``lre/walker_superseding_age``.
 The release run of release 1.0.1 was made on r09 rebuilt from a clean
 checkout, whose routed netlist and DEF equal r09's byte for byte.
+
+Run r10 is the functional ECO of the walker on r09's routed database:
+the RTL of c48df64 with the patch in ``eco/``, built by ``make eco-final
+eco-gds`` into ``build/eco1/pnr``. Its first row is the ECO stage's
+timing on global routes after the repair of the new logic. The
+incremental global route reports no overflow figure, so none is given. Its record is
+``r10_walker_eco.rst``.
