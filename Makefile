@@ -60,7 +60,7 @@ test: model-test clock-mux-bench bench walker-property walker-property-case walk
 
 # Checks of the routed netlist and database beside those of checks.mk
 checks: check-rate-switch check-arcs
-check-cases: check-rate-switch-case check-arcs-case walker-property-case walker-age-fixed
+check-cases: check-rate-switch-case check-arcs-case walker-property-case walker-age-fixed eco-edits-case
 
 # ==================================================================
 # Layout checks for every landing
@@ -95,7 +95,7 @@ CI_JOBS    ?= 6
 CI_SOURCES := model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed \
               eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants
 CI_LAYOUT  := eqcheck final util util_routed check-route check-route-case eqcheck-routed early
-CI_ECO     := eco-layout eco-check-route eco-eqcheck eco-eqcheck-routed
+CI_ECO     := eco-layout eco-edits-case eco-check-route eco-eqcheck eco-eqcheck-routed
 
 .PHONY: ci-sources ci-layout
 

@@ -174,3 +174,20 @@ eco-picture: $(ECO_PNR_DIR)/final.odb flow/pictures_eco.tcl
 	PNR_DIR=$(ECO_PNR_DIR) PICTURE_OUTPUT=doc/eco_cells.png PICTURE_RUN=r10 IMAGE_CMD=$(IMAGE_CMD) \
 	  QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_CMD) -no_init -gui -exit flow/pictures_eco.tcl \
 	  > $(ECO_PNR_DIR)/pictures_eco.log 2>&1 || { tail -n 30 $(ECO_PNR_DIR)/pictures_eco.log; exit 1; }
+
+# The ECO logic with the kept number and the head bound the wrong way
+# round must be refused before any edit is written
+.PHONY: eco-edits-case
+eco-edits-case: $(ECO_PNR_DIR)/start.check $(ECO_LOGIC)
+	@rm -rf $(ECO_DIR)/edits_case && mkdir -p $(ECO_DIR)/edits_case
+	rc=0; $(PYTHON) flow/eco_walker.py --start $(ECO_START_DIR)/final.v --patched $(ECO_NETLIST) \
+	  --logic $(ECO_LOGIC) --binding tests/cases/eco_binding_swapped.json \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBS)) \
+	  --edits $(ECO_DIR)/edits_case/eco_edits.tcl --summary $(ECO_DIR)/edits_case/eco_change.json \
+	  > $(ECO_DIR)/edits_case/log 2>&1 || rc=$$?; \
+	if [ $$rc -ne 0 ] && grep -q 'differs from the patched netlist' $(ECO_DIR)/edits_case/log \
+	   && [ ! -f $(ECO_DIR)/edits_case/eco_edits.tcl ]; then \
+	  echo "eco-edits-case: swapped binding refused as expected"; \
+	else \
+	  cat $(ECO_DIR)/edits_case/log; echo "eco-edits-case: the swapped binding was not refused (exit $$rc)"; exit 1; \
+	fi
