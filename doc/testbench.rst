@@ -234,8 +234,10 @@ Target                         Runs                                             
 ``make walker-age-eco`` passes only with ``BENCH PASS``, the kept number
 set at a checkpoint after the age force and the candidate taken at the
 limit. It fails when the probe fails, whatever ``signoff/pending`` says,
-and it fails when a row of ``signoff/pending`` names ``lre_eco1`` or
-stands under the bare key ``walker_superseding_age``. The same probe is
+and it fails when a row of ``signoff/pending`` could stand for the
+probe in ``lre_eco1`` (a row of that configuration for the walker, the
+bench, gate simulation, coverage, mutants or all checks) or stands
+under the bare key ``walker_superseding_age``. The same probe is
 an extra bench of ``signoff/lre_eco1.toml``, and the target fails when
 that bench is missing or has other plusargs. The sign-off coverage check
 runs it on the RTL with the probe bound. The mutant check simulates a
