@@ -37,7 +37,7 @@ r09  c48df64       synthesis                -54.0 (ideal)   -2,798    n/a       
 r09  c48df64       clock tree and repair    +8.7            0         +7.0       n/a       n/a  n/a            n/a
 r09  c48df64       global route             +12.5           0         +9.3       1         n/a  n/a            n/a
 r09  c48df64       routed, ECO, extracted   +26.5           0         +15.0      1         0    98,296         62.40%
-r10  c48df64, eco  walker ECO, global route  +10.5           0         +13.6      n/a       n/a  n/a            n/a
+r10  c48df64, eco  ECO, global route        +10.5           0         +13.6      n/a       n/a  n/a            n/a
 r10  c48df64, eco  routed, fill, extracted   +15.4           0         +15.0      n/a       0    98,501         62.45%
 ===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
 
