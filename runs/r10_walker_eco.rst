@@ -127,8 +127,8 @@ routing, on global routes (``eco_paths_repaired_*.rpt``). The worst
 setup path at SS in ``full`` runs from ``recovery_end_seq[0]`` through
 the frozen next state of ``highest_superseding[31]`` into its new select
 cell, at +17.1 ps. In ``derated`` the worst is +420.8 ps. The worst hold
-path at FF, +38.1 ps in every mode, runs from ``cp_head[1]`` through the
-new decrement into ``highest_superseding[1]``.
+path at FF, +38.1 ps in every mode, runs from ``cp_head[1]`` through two
+of the new cells into ``highest_superseding[1]``.
 
 After extraction the block's worst setup path at SS in ``full`` is the
 frozen next state of ``highest_superseding[31]`` through its new select
