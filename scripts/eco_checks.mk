@@ -114,11 +114,36 @@ ECO_HANDOFF_DIR   ?= $(ECO_DIR)/handoff
 ECO_CHECK_SETTINGS = LAYOUT_DIR=$(ECO_PNR_DIR) CHECK_DESIGN=$(ECO_DESIGN) CHECKS=$(ECO_CHECKS_DIR) \
                      RATE_SWITCH_DIR=$(ECO_CHECKS_DIR)/rate_switch ARCS_REPORT=$(ECO_CHECKS_DIR)/arcs.rpt
 
+# The layout check of the frozen flow (outline, keep-out, utilization,
+# pins, scan order) on the ECO's routed DEF
+.PHONY: eco-layout-check
+eco-layout-check:
+	@test -f $(ECO_PNR_DIR)/final.def || { echo "eco layout check: $(ECO_PNR_DIR)/final.def is missing"; exit 2; }
+	$(CHECK_LAYOUT) --def $(ECO_PNR_DIR)/final.def --routed
+
+# The same check on the routed DEF with one cell moved into the keep-out
+# must report that cell
+LAYOUT_CHECK_CASE := tests/cases/layout_cell_in_keepout.sed
+.PHONY: eco-layout-check-case
+eco-layout-check-case:
+	@test -f $(ECO_PNR_DIR)/final.def || { echo "eco layout check case: $(ECO_PNR_DIR)/final.def is missing"; exit 2; }
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@sed -f $(LAYOUT_CHECK_CASE) $(ECO_PNR_DIR)/final.def > $(ECO_CHECKS_DIR)/layout_case.def
+	@! cmp -s $(ECO_PNR_DIR)/final.def $(ECO_CHECKS_DIR)/layout_case.def \
+	  || { echo "eco layout check case: the edit did not apply"; exit 2; }
+	@rc=0; $(CHECK_LAYOUT) --def $(ECO_CHECKS_DIR)/layout_case.def --routed > $(ECO_CHECKS_DIR)/layout_case.log 2>&1 || rc=$$?; \
+	if [ $$rc -eq 1 ] && grep -q '^FAIL  no cell in the keep-out (1 found' $(ECO_CHECKS_DIR)/layout_case.log; then \
+	  echo "eco layout check case: the cell in the keep-out is reported as expected"; \
+	else \
+	  tail -5 $(ECO_CHECKS_DIR)/layout_case.log; echo "eco layout check case: not reported (exit $$rc)"; exit 1; \
+	fi
+
 eco-checks:
 	@for file in $(addprefix $(ECO_PNR_DIR)/,final.odb final.def final.v final.gds) $(ECO_DESIGN); do \
 	  test -f $$file || { echo "eco-checks: $$file is missing"; exit 2; }; \
 	done
 	@status=0; \
+	$(MAKE) eco-layout-check eco-layout-check-case || status=1; \
 	$(MAKE) -k checks check-rate-switch check-arcs netlist-wrap netlist-walker-age $(ECO_CHECK_SETTINGS) \
 	  NETLIST_AGE_EXPECT=pass || status=1; \
 	$(MAKE) handoff handoff-check $(ECO_CHECK_SETTINGS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) || status=1; \
