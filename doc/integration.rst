@@ -240,6 +240,19 @@ with ``-reference_pin``. Read on the final database, the hand-off SDC
 gives the same slack as the committed constraints in every mode and
 corner.
 
+For release 1.1 the views are written from the final database of the
+walker ECO (run r10) into ``build/eco1/handoff`` and read back there,
+as ``make eco-checks`` does. Its LEF abstract equals that of run r09
+byte for byte. Its Liberty arcs moved from r09's by 13.7 ps (2.2%) at
+most, on ``fg_rsp_valid`` in the SS models, because the ECO logic loads
+the core reset synchroniser's flop, and by 6.2 ps at most in the FF
+models; the minimum periods of the SS models grew by 11.1 ps. The
+figures of sections 2 and 5 are r09's. On r10 the insertion delay and
+skew of section 2 are the same to 0.1 ps (``make eco-checks``), and
+the flow's drop analysis in the final stage of r10 reads 1.07% on
+``VDD`` and 0.97% on ``VSS`` again, as sign-off reads 1.02% and 0.96%
+on both runs.
+
 7 Known limits
 ==============
 
