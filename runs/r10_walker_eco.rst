@@ -236,10 +236,43 @@ Router markers, DRC faults     0, 0             0, 0
 Walker-age probe, netlist      fails            passes
 =============================  ===============  ===============
 
-Not run for this record: the release run, which is to follow at the
-start of a session, and ``make signoff`` as one command. Its steps ran
+Not run for this record: ``make signoff`` as one command. Its steps ran
 one by one from a clean checkout of commit 09ed32e (``.ci/run``, ``make
 eco-final eco-gds`` and ``make eco-checks``), and the sign-off command
 on this build folder. The GDS of the clean checkout differs from this
 run's only in the time stamps of its structures.
 
+8 Release run
+=============
+
+The release run (``signoff run signoff/lre_eco1.toml --release -j 4``)
+was started at the beginning of a session on commit 42fbb18, which
+became release 1.1, with the row ``lre_eco1:equiv:registers`` in
+``signoff/pending``. It judged the build of r09 and r10 above (routed
+netlist MD5 ``e0d8f5eb...``, DEF ``5820b5f5...``) and took 2 hours 43
+minutes. It passed 29 groups, record among them with all 27 figures of
+``runs/signoff.csv`` matched, and failed one:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 718 s
+   ERROR equiv        5 of 6 items passed, 2844 s
+           error registers: 32 of 19611 registers' next states are undecided:
+           u_intake.s2_crc_record[0], ... and 27 more [open: tool: ...]
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF FAIL lre_eco1 (not signed off): 29 passed; failed: equiv; not applicable:
+   antenna, rebuilt, levels, faults
+
+The 32 registers are those of the ``--record`` run, and sign-off marks
+them as open on the tool row. A release allows nothing open, so the
+verdict is SIGNOFF FAIL, and release 1.1 is not signed off on that item
+alone. The sign-off command was the same version (1.6d) as for the
+``--record`` run, so the check was tried again unchanged and decided
+nothing more.
+
+At commit 89842e5, beside the release run, ``make eco-checks`` passed
+again on r10 in 18 minutes, now with the frozen flow's layout check on
+the ECO's DEF (utilization 62.45%, keep-out clear of cells and of wires
+below M6, pin edges and scan order held) and its case, a cell moved into
+the keep-out, which the check reported.

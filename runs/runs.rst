@@ -78,4 +78,8 @@ the RTL of c48df64 with the patch in ``eco/``, built by ``make eco-final
 eco-gds`` into ``build/eco1/pnr``. Its first row is the ECO stage's
 timing on global routes after the repair of the new logic. The
 incremental global route reports no overflow figure, so none is given. Its record is
-``r10_walker_eco.rst``.
+``r10_walker_eco.rst``. Its whole sign-off runs, with ``--record`` and
+then with ``--release`` on commit 42fbb18 (release 1.1), passed 28 and
+29 groups and failed the equivalence check's registers, 32 bits of the
+intake's CRC record left undecided, which stand in ``signoff/pending``
+as a tool row; the release run therefore ends in SIGNOFF FAIL.
