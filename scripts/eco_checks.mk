@@ -87,7 +87,7 @@ netlist-walker-age: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
 	grep -q '^PROBE netlist: .* forced on the QN pins ' $$log \
 	  || { echo "netlist walker age: no force reached the flops, see $$log"; exit 2; }; \
 	! grep -q '^PROBE limit_candidate: no checkpoint limit met a candidate' $$log \
-	  || echo "netlist walker age: the run met no checkpoint limit with a candidate, so that case is not judged"; \
+	  || echo "netlist walker age: the run met no checkpoint limit with a candidate, which netlist-limit-candidate judges"; \
 	if [ $$verdict = fail ] && [ $(NETLIST_AGE_EXPECT) = fail ]; then \
 	  grep -q '^ERROR .*walker: checkpoint of head .* waits ' $$log \
 	    || { echo "netlist walker age: FAIL without the checkpoint wait, see $$log"; exit 1; }; \
@@ -99,6 +99,62 @@ netlist-walker-age: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
 	else \
 	  echo "netlist walker age: $$verdict, expected to $(NETLIST_AGE_EXPECT), in $$seconds s, see $$log"; exit 1; \
 	fi
+
+# The probe's limit case on a routed netlist. Seed 4 of the conflicts
+# run, the probe's own, meets no checkpoint limit with a candidate in
+# the netlist, whose walker runs some cycles apart from the RTL's; seed
+# 3 meets one at about 6.2 us. There the kept number is set back behind
+# the checkpoint's head and the candidate must still be taken (section
+# 6.4 of the specification). Status 1 is a miss, 2 a run without a
+# verdict, a run that met no such limit among them.
+NETLIST_LIMIT_RUN := +test=conflicts +seed=3 +period_ns=0.8333 +limit_candidate
+NETLIST_LIMIT_DIR  = $(NETLIST_BENCH_DIR)/limit
+
+# $(call netlist_limit,NETLIST,DIR): sets rc to 0, 1 or 2
+netlist_limit = mkdir -p $(2); \
+  echo "netlist limit candidate: netlist $(1)"; \
+  $(PYTHON) scripts/netlist_walker_pins.py --netlist $(1) --scope $(NETLIST_AGE_TOP).u_bench.dut \
+    --output $(2)/walker_pins.sv || exit 2; \
+  printf '%s\n' $(filter %/lre_pkg.sv,$(CHECK_RTL)) $(NETLIST_MODELS) $(1) $(2)/walker_pins.sv \
+    $(CHECK_BENCH) tb/lre_walker_age_check.sv tb/lre_netlist_walker.sv tb/$(NETLIST_AGE_TOP).sv > $(2)/limit_files.f; \
+  log=$(2)/limit.log; start=$$(date +%s); \
+  $(call CHECK_SIM,$(2)/limit_files.f,$(NETLIST_AGE_TOP),$(NETLIST_LIMIT_RUN)) > $$log 2>&1; rc=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  grep '^PROBE ' $$log; grep -m 3 '^ERROR' $$log; \
+  if ! grep -q '^PROBE limit_candidate: kept number .* at the checkpoint limit ' $$log \
+     || ! grep -q '^PROBE netlist: .* forced on the QN pins ' $$log; then \
+    echo "netlist limit candidate: no checkpoint limit met a candidate, or no force reached the flops (exit $$rc), see $$log"; rc=2; \
+  elif [ $$rc -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+       && grep -q '^PROBE limit_candidate: candidate .* taken ' $$log; then \
+    rc=0; echo "netlist limit candidate: PASS, the candidate is taken at the limit, in $$seconds s"; \
+  elif [ $$rc -ne 0 ] && grep -qx 'BENCH FAIL' $$log; then \
+    rc=1; echo "netlist limit candidate: FAIL in $$seconds s, see $$log"; \
+  else \
+    tail -5 $$log; echo "netlist limit candidate: no verdict (exit $$rc), see $$log"; rc=2; \
+  fi
+
+.PHONY: netlist-limit-candidate netlist-limit-candidate-case
+netlist-limit-candidate: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
+	@test -s $(NETLIST_BENCH_NETLIST) || { echo "netlist limit candidate: no netlist $(NETLIST_BENCH_NETLIST)"; exit 2; }
+	@$(call netlist_limit,$(NETLIST_BENCH_NETLIST),$(NETLIST_LIMIT_DIR)); exit $$rc
+
+# A copy of the ECO's netlist whose checkpoint term reads no candidate
+# (the new AND4 cell's candidate input tied high, as the RTL mutant
+# without !candidate_q) must lose the candidate at the limit
+NETLIST_LIMIT_CASE    := tests/cases/walker_eco_netlist_candidate_ignored.sed
+NETLIST_LIMIT_CASE_DIR = $(NETLIST_LIMIT_DIR)/case
+
+netlist-limit-candidate-case: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
+	@test -s $(NETLIST_BENCH_NETLIST) || { echo "netlist limit candidate case: no netlist $(NETLIST_BENCH_NETLIST)"; exit 2; }
+	@mkdir -p $(NETLIST_LIMIT_CASE_DIR)
+	@sed -f $(NETLIST_LIMIT_CASE) $(NETLIST_BENCH_NETLIST) > $(NETLIST_LIMIT_CASE_DIR)/candidate_ignored.v
+	@! cmp -s $(NETLIST_BENCH_NETLIST) $(NETLIST_LIMIT_CASE_DIR)/candidate_ignored.v \
+	  || { echo "netlist limit candidate case: the edit did not apply"; exit 2; }
+	@$(call netlist_limit,$(NETLIST_LIMIT_CASE_DIR)/candidate_ignored.v,$(NETLIST_LIMIT_CASE_DIR)); \
+	if [ $$rc -eq 1 ] && ! grep -q '^ERROR .*walker: candidate .* was lost' $(NETLIST_LIMIT_CASE_DIR)/limit.log; then \
+	  echo "netlist limit candidate case: the run failed, but not on the lost candidate"; rc=2; \
+	fi; \
+	$(call expect_miss,netlist limit candidate)
 
 # ==================================================================
 # Own checks of the ECO's layout
@@ -144,7 +200,8 @@ eco-checks:
 	done
 	@status=0; \
 	$(MAKE) eco-layout-check eco-layout-check-case || status=1; \
-	$(MAKE) -k checks check-rate-switch check-arcs netlist-wrap netlist-walker-age $(ECO_CHECK_SETTINGS) \
+	$(MAKE) -k checks check-rate-switch check-arcs netlist-wrap netlist-walker-age netlist-limit-candidate \
+	  netlist-limit-candidate-case $(ECO_CHECK_SETTINGS) \
 	  NETLIST_AGE_EXPECT=pass || status=1; \
 	$(MAKE) handoff handoff-check $(ECO_CHECK_SETTINGS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) || status=1; \
 	if [ $$status -eq 0 ]; then echo "eco-checks: PASS"; else echo "eco-checks: FAIL"; fi; \
