@@ -338,8 +338,11 @@ The limits below are known and stand in the README.
 - Sign-off's mutant check simulates a flattened design, so the
   walker-age probe, which binds into the walker, cannot judge the new
   lines' mutants there; ``make eco-mutants`` does.
-- The probe's ``+limit_candidate`` case fires on the patched RTL but
-  never on the gate-level netlists.
+- The probe's ``+limit_candidate`` case fires on the patched RTL but not
+  in the probe's own run on the routed netlists. A second gate-level run
+  (seed 3 of ``conflicts``, ``make netlist-limit-candidate``) meets it on
+  the ECO's netlist, where the candidate is taken; it rests on that one
+  seed.
 - The patched walker cannot leave a kept number that has already aged
   to 2^31, a state that it can no longer reach.
 - The ECO logic reads the core reset synchroniser's output at its flop,

@@ -195,6 +195,19 @@ for nothing either way and the run goes on as before. In the
 ``conflicts`` run this happens once, at 14944.856 ns, before the age
 force.
 
+On a routed netlist the walker runs some cycles apart from the RTL's,
+and the probe's own run (seed 4) meets no checkpoint limit with a
+candidate. Of seeds 1 to 9 of ``conflicts`` with ``+limit_candidate``
+alone on the ECO's routed netlist, seed 3 met one, at 6199.846 ns, and
+no other did. ``make netlist-limit-candidate`` runs that seed on the
+routed netlist, with the registers forced by their netlist names, and
+passes only if the run meets such a limit and the candidate is taken.
+A copy of the ECO's netlist whose new checkpoint term reads no candidate
+(``tests/cases/walker_eco_netlist_candidate_ignored.sed``, the gate-level
+form of the mutant without ``!candidate_q``) loses the candidate there
+and fails (``make netlist-limit-candidate-case``). Both are part of
+``make eco-checks``.
+
 On the frozen design of release 1.0.1 the number falls 2^31 behind the
 headers 256 headers later, the next checkpoint waits for ever, the log
 fills and the host port stops, so the run fails (``make walker-age``,
