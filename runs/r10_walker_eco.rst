@@ -276,3 +276,64 @@ again on r10 in 18 minutes, now with the frozen flow's layout check on
 the ECO's DEF (utilization 62.45%, keep-out clear of cells and of wires
 below M6, pin edges and scan order held) and its case, a cell moved into
 the keep-out, which the check reported.
+
+9 Rebuild and second release run
+================================
+
+The build folder of sections 1 to 8 was gone, so r09 and r10 were built
+again from a clean checkout of commit 3ac0171 with the build steps of
+``make signoff`` as one make command (``make synth final
+build/pnr/final.gds eco-rtl eco-synth eco-logic eco-final eco-gds``).
+It took 51 minutes (3,043 s) at 4 threads a layout step, beside a
+``.ci/run`` of the same commit, and gave r09's routed netlist and DEF
+(MD5 ``3080a4fb...``, ``14ec5b4d...``) and r10's (``e0d8f5eb...``,
+``5820b5f5...``) byte for byte.
+
+``.ci/run`` on another clean checkout of commit 3ac0171, with an empty
+home folder, passed in 42 minutes (2,513 s), beside that build, with the
+same routed netlists and DEFs.
+
+On that build, the release run (``signoff run signoff/lre_eco1.toml
+--release -j 4``) was started at the beginning of a session, with the
+same sign-off version (1.6d), to try the tool row
+``lre_eco1:equiv:registers`` again. It took 3 hours 0 minutes (10,785 s), beside the own checks below,
+and ended as the first:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 612 s
+   PASS  rtl          7 of 7 items passed, 1839 s
+   ERROR equiv        5 of 6 items passed, 1906 s
+           error registers: 32 of 19611 registers' next states are undecided:
+           u_intake.s2_crc_record[0], ... and 27 more [open: tool: ...]
+   PASS  slack        72 of 72 items passed, 2582 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF FAIL lre_eco1 (not signed off): 29 passed; failed: equiv; not applicable:
+   antenna, rebuilt, levels, faults
+
+The equivalence check runs ABC's ``&fraig`` and ``&sat`` with a limit
+of 50,000 conflicts on the cones of the registers (its command line in
+the check's folder), and left the same 32 bits of the intake's CRC
+record undecided, so the row stays, with its reason unchanged.
+
+Beside the release run, ``make eco-checks eco-eqcheck
+eco-eqcheck-routed``, the steps of ``make signoff`` after the sign-off
+command, passed on this build in 58 minutes (3,493 s): every own check
+and its case, the layout check (utilization 62.45%), SLVT 7.7%, 16
+chains shifted, the hand-off read back with 16 of 16 arcs of each model
+within 5 ps or 3%, the gate-level ``wrap`` (66 s) and walker-age probe
+(38 s), and both proofs EQUIVALENT. So ``make signoff``'s three parts
+ran on one build from a clean checkout, but not as one command, and the
+sign-off part ran with ``--release``, which sets stricter bars than
+``make signoff``'s run.
+
+The probe's ``+limit_candidate`` case met no checkpoint limit with a
+candidate in its own run on the routed netlist. Seeds 1 to 9 of
+``conflicts`` with that case alone were run on the ECO's routed netlist,
+and seed 3 met one, at 6199.846 ns. ``make netlist-limit-candidate``
+now runs it (36 s): the candidate is taken. Its bad case, the ECO's
+netlist with pin B of the new AND4 cell ``eco1_cell_91`` (the inverted
+candidate) tied high, loses the candidate and fails on the probe's
+error (43 s). Both are part of ``make eco-checks`` from commit 93ff9ba
+on, and were run by hand on this build.

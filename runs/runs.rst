@@ -82,4 +82,8 @@ incremental global route reports no overflow figure, so none is given. Its recor
 then with ``--release`` on commit 42fbb18 (release 1.1), passed 28 and
 29 groups and failed the equivalence check's registers, 32 bits of the
 intake's CRC record left undecided, which stand in ``signoff/pending``
-as a tool row; the release run therefore ends in SIGNOFF FAIL.
+as a tool row; the release run therefore ends in SIGNOFF FAIL. r09 and
+r10 were built again from a clean checkout of commit 3ac0171, byte for
+byte, and a second release run on that build, which tried the tool row
+again, ended the same way (29 passed, 27 figures matched, the same 32
+registers undecided; section 9 of the record).
