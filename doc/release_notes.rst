@@ -106,6 +106,9 @@ Run                                             Verdict
                                                 left the same 32 registers undecided,
                                                 an open item, which a release does
                                                 not allow
+``--release`` again, on a rebuild from a        SIGNOFF FAIL, the same 29 groups
+clean checkout of commit 3ac0171                passed, 27 figures matched, the same
+                                                32 registers undecided
 ==============================================  ========================================
 
 The release run of release 1.1 (``signoff run signoff/lre_eco1.toml
@@ -365,7 +368,8 @@ The limits below are known and stand in the README.
 - Hold at FF is +13.2 ps inside the block. The chip's flat timing has
   read a block's hold 4 to 6 ps worse than the block alone.
 - ``make signoff`` was not run as one command: its build, its sign-off
-  runs and its own checks were each run as section 8 describes.
+  runs and its own checks were each run as section 8 describes, and
+  later in order on one build from a clean checkout.
 
 7 Modes and corners
 ===================
@@ -403,6 +407,14 @@ for byte (r10: netlist MD5 ``e0d8f5eb...``, DEF ``5820b5f5...``). The
 release run judged a build of r09 and r10 that gives the same netlists
 and DEFs. ``make eco-checks`` passed from a clean checkout in 47
 minutes.
+
+After the release, the build steps of ``make signoff`` ran as one make
+command from a clean checkout of commit 3ac0171 in 51 minutes, with the
+same netlists and DEFs, and ``.ci/run`` on that commit passed in 2,513 s
+beside it. On that build a second release run, which tried the tool row
+again, ended SIGNOFF FAIL on the same 32 registers and passed everything
+else, and ``make eco-checks eco-eqcheck eco-eqcheck-routed`` passed
+(section 9 of the run record of r10).
 
 9 Release 1.0.1
 ===============
