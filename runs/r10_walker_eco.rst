@@ -336,4 +336,6 @@ now runs it (36 s): the candidate is taken. Its bad case, the ECO's
 netlist with pin B of the new AND4 cell ``eco1_cell_91`` (the inverted
 candidate) tied high, loses the candidate and fails on the probe's
 error (43 s). Both are part of ``make eco-checks`` from commit 93ff9ba
-on, and were run by hand on this build.
+on. ``make eco-checks`` at commit 424c85b, on this build with the
+machine to itself, passed in 15 minutes (879 s), the limit run and its
+case among its checks.
