@@ -14,6 +14,7 @@ include tb/walker_property.mk
 include tb/walker_age.mk
 include scripts/rate_switch.mk
 include eco/eco.mk
+include flow/respin.mk
 include scripts/eco_checks.mk
 include tb/eco_bench.mk
 

@@ -33,6 +33,10 @@ GDS_ALLOW_EMPTY ?= ^fake
 # run r06 (die 273.888 x 172.8 um), so that later RTL changes keep it
 FLOORPLAN_CELL_AREA ?= 12405.0
 
+# Pins of another layout (a list that flow/keep_pins.py writes), put in
+# place of those that place_pins chooses. Empty: place_pins alone.
+FLOORPLAN_PINS ?=
+
 PNR_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SDC_DIR=$(PNR_SDC_DIR) \
           PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) -exit
 
@@ -86,7 +90,8 @@ SETUP = flow/setup.tcl
 
 $(eval $(call inputs,area,$(SETUP) flow/area.tcl flow/scan_settings.tcl,,$(PNR_NETLIST)))
 $(eval $(call inputs,floorplan,$(SETUP) flow/floorplan.py flow/floorplan.tcl \
-  $(PNR_DIR)/synth_area.rpt,$(FLOORPLAN_CELL_AREA),$(PNR_NETLIST)))
+  $(PNR_DIR)/synth_area.rpt $(if $(FLOORPLAN_PINS),flow/keep_pins.tcl $(FLOORPLAN_PINS)),$(FLOORPLAN_CELL_AREA)$(if \
+  $(FLOORPLAN_PINS), pins $(FLOORPLAN_PINS)),$(PNR_NETLIST)))
 $(eval $(call inputs,taps,$(SETUP) flow/taps.tcl $(PNR_DIR)/floorplan.odb))
 $(eval $(call inputs,power,$(SETUP) flow/power.tcl $(PNR_DIR)/taps.odb))
 $(eval $(call inputs,scan_swap,$(SETUP) flow/scan_swap.tcl flow/scan_settings.tcl $(PNR_DIR)/power.odb))
@@ -117,6 +122,8 @@ $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs
 	  --lef-dir $(KIT_LEF_DIR) --output $(PNR_DIR)/floorplan_geometry.tcl \
 	  $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA))
 	$(call stage,floorplan)
+	$(if $(FLOORPLAN_PINS),PNR_PINS=$(FLOORPLAN_PINS) $(PNR_RUN) flow/keep_pins.tcl > $(PNR_DIR)/keep_pins.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/keep_pins.log; exit 1; })
 
 STAGES := taps power scan_swap global_place scan_stitch place clock_tree cts global_route antenna \
           detailed_route eco fill final

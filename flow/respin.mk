@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------
+# respin.mk: settings of the respin (release 1.2) and its layout
+# ------------------------------------------------------------------
+
+# Included from the top Makefile after eco/eco.mk. The respin takes the
+# patched RTL's synthesis (ECO_NETLIST, the netlist that the walker ECO
+# was proven against) through every stage of the frozen flow into its
+# own folder. Its one setting of its own: the block keeps the abstract
+# of release 1.0.1 (run r09), so the floorplan takes r09's signal pins
+# from flow/r09_pins.tcl in place of those that place_pins would choose
+# for the new netlist, which differ. Outline, keep-out, rows, macro
+# sites, the clock mux region and the power grid follow from the frozen
+# geometry and are r09's without a setting (layout check and sign-off's
+# frozen check). Every other stage runs as it does for r09.
+RESPIN_DIR     ?= $(BUILD)/respin
+RESPIN_NETLIST := $(ECO_NETLIST)
+RESPIN_PINS    := flow/r09_pins.tcl
+RESPIN_RUN      = PNR_DIR=$(RESPIN_DIR) PNR_NETLIST=$(RESPIN_NETLIST) FLOORPLAN_PINS=$(RESPIN_PINS)
+
+.PHONY: respin-place respin-cts respin-global-route respin-route respin-final respin-gds respin-layout
+.PHONY: respin-route-timing respin-pins-check respin-pins-check-case
+
+respin-place: eco-synth
+	$(MAKE) place $(RESPIN_RUN)
+
+respin-cts: eco-synth
+	$(MAKE) cts $(RESPIN_RUN)
+
+respin-global-route: eco-synth
+	$(MAKE) global_route route_timing $(RESPIN_RUN)
+
+respin-route: eco-synth
+	$(MAKE) detailed_route $(RESPIN_RUN)
+
+respin-final: eco-synth
+	$(MAKE) final $(RESPIN_RUN)
+
+respin-gds: respin-final
+	$(MAKE) $(RESPIN_DIR)/final.gds $(RESPIN_RUN)
+
+respin-layout: respin-gds
+
+# The pin list is r09's: written again from r09's final DEF, it must be
+# byte for byte the committed one. The case reads the respin's own
+# floorplan as place_pins left it, whose pins differ.
+R09_DIR ?= $(PNR_DIR)
+
+respin-pins-check:
+	$(PYTHON) flow/keep_pins.py --def $(R09_DIR)/final.def --run r09 --output $(RESPIN_PINS) --check
+
+# A copy of r09's DEF with one pin moved by one track must fail the check
+RESPIN_PINS_CASE     := tests/cases/pin_moved.sed
+RESPIN_PINS_CASE_DIR  = $(RESPIN_DIR)/pins_case
+
+respin-pins-check-case:
+	@mkdir -p $(RESPIN_PINS_CASE_DIR)
+	@sed -f $(RESPIN_PINS_CASE) $(R09_DIR)/final.def > $(RESPIN_PINS_CASE_DIR)/pin_moved.def
+	@! cmp -s $(R09_DIR)/final.def $(RESPIN_PINS_CASE_DIR)/pin_moved.def \
+	  || { echo "respin pins check case: the edit did not apply"; exit 2; }
+	@rc=0; $(PYTHON) flow/keep_pins.py --def $(RESPIN_PINS_CASE_DIR)/pin_moved.def --run r09 --output $(RESPIN_PINS) \
+	  --check || rc=$$?; \
+	if [ $$rc -eq 1 ]; then echo "respin pins check case: the moved pin is reported as expected"; \
+	else echo "respin pins check case: expected a miss, exit status $$rc"; exit 1; fi
