@@ -186,27 +186,84 @@ to its cause, and a checkpoint that waits more than 4096 cycles fails.
 In every run the probe also requires that a candidate newer than the
 kept number replaces it, whatever the checkpoint does in the same cycle.
 No run of section 3 meets a candidate at a checkpoint limit with the
-kept number behind the checkpoint's head, so ``+limit_candidate`` makes
-that case. At the first limit that meets a candidate, the kept number
-is set to the saved head less one, where the last checkpoint leaves it
-when no record has been superseded since, and released before the edge.
-Only a number whose header is accepted is replaced, so the limit waits
-for nothing either way and the run goes on as before. In the
-``conflicts`` run this happens once, at 14944.856 ns, before the age
-force.
+kept number behind the checkpoint's head, and a run that does so owes
+it to the walker's timing, so ``+limit_candidate`` makes that case
+itself. It acts at the first checkpoint limit (walker state
+``CP_LIMIT``) of the open engine at which the kept number's header has
+been accepted, three headers beyond the checkpoint's head have been
+accepted and no candidate is in flight. For that one clock the probe
+forces the kept number to the saved head less one, where the last
+checkpoint leaves it when no record has been superseded since, and
+places a candidate (``candidate_q`` and ``candidate_entry_q``) whose
+entry is the last accepted header. The forces are released before the
+edge. The entry is newer than the kept number and lies at least two
+past the head, so no clamp value from the head less two to the head
+can stand for it, and a clamp that ignores the candidate leaves a
+different number. Every
+number involved has its header accepted, so the limit waits for
+nothing either way. On the patched RTL the log of the probe's own run
+with ``+limit_candidate`` is the same as without it, apart from the
+probe's lines.
 
-On a routed netlist the walker runs some cycles apart from the RTL's,
-and the probe's own run (seed 4) meets no checkpoint limit with a
-candidate. Of seeds 1 to 9 of ``conflicts`` with ``+limit_candidate``
-alone on the ECO's routed netlist, seed 3 met one, at 6199.846 ns, and
-no other did. ``make netlist-limit-candidate`` runs that seed on the
-routed netlist, with the registers forced by their netlist names, and
-passes only if the run meets such a limit and the candidate is taken.
-A copy of the ECO's netlist whose new checkpoint term reads no candidate
-(``tests/cases/walker_eco_netlist_candidate_ignored.sed``, the gate-level
-form of the mutant without ``!candidate_q``) loses the candidate there
-and fails (``make netlist-limit-candidate-case``). Both are part of
+The probe prints that the limit met the candidate and, at the next
+edge, that the candidate was taken. A candidate that is not taken is
+reported as lost and fails the run. A run that reaches no such limit
+prints ``no checkpoint limit met a candidate`` and has no verdict. In
+the probe's own run the first checkpoint limit has only one header
+accepted beyond its head, so the case falls at the second, at
+1252.927 ns, well before the age force, and the candidate is taken at
+1254.177 ns.
+
+On a netlist the probe binds to ``tb/lre_netlist_walker.sv``, which
+reads the walker's registers at the QN pins of their flops, found by
+their synthesized names, and holds each forced value on those pins
+until the flops have taken the next edge.
+``scripts/netlist_walker_pins.py`` writes the pin list and stops with
+status 2 when a register bit has no flop or more than one. ``make
+netlist-limit-candidate`` runs the probe's own run with
+``+limit_candidate`` alone on ``NETLIST_BENCH_NETLIST``, by default
+``final.v`` of ``LAYOUT_DIR``. It passes only with ``BENCH PASS`` when
+the limit met the placed candidate, the force reached the candidate's
+flop and the candidate was taken, and gives status 2 when no limit met
+it. ``make netlist-limit-candidate-case`` runs the same on a copy of the
+netlist whose clamp term reads no candidate, and passes only when the
+candidate is lost there. ``NETLIST_LIMIT_CASE`` selects the edit, which
+must change exactly one line of the netlist. Both targets are part of
 ``make eco-checks``.
+
+The two edits are listed below. Each ties high the clamp input that
+carries the inverted ``candidate_q``, the gate-level form of the mutant
+without ``!candidate_q``.
+
+===================================================  ==============================================
+Edit in ``tests/cases/``                             Netlist and cell
+===================================================  ==============================================
+``walker_eco_netlist_candidate_ignored.sed``         the ECO's routed netlist, pin B of the ECO's
+(default)                                            AND4 cell ``eco1_cell_91``
+``walker_synth_candidate_ignored.sed``               the synthesis of the patched RTL and every
+                                                     layout of it, pin B of the AND4 cell
+                                                     ``_137648_``
+===================================================  ==============================================
+
+The frozen walker of release 1.0.1 has no clamp, and its synthesis has
+another cell under the name ``_137648_``, which the second edit excludes
+by its master. On that netlist the case cannot run and stops with
+status 2.
+
+The results of one run of each on the netlists are listed below, in the
+simulator, with the wall time of each run. The candidate is placed at
+1252.927 ns and taken at 1254.177 ns on every netlist, as on the RTL.
+
+=====================================  ===================  ====================================
+Netlist                                Limit case           Bad case
+=====================================  ===================  ====================================
+routed netlist of run r10 (the ECO)    pass, 42 s           candidate lost, 48 s
+synthesis of the patched RTL           pass, 28 s           candidate lost with the second edit,
+                                                            23 s
+new layout of the patched RTL          pass, 44 s           candidate lost with the second edit,
+(release 1.2), routed netlist                               38 s
+routed netlist of run r09 (frozen)     pass, 48 s           not run, no clamp
+=====================================  ===================  ====================================
 
 On the frozen design of release 1.0.1 the number falls 2^31 behind the
 headers 256 headers later, the next checkpoint waits for ever, the log
@@ -279,8 +336,10 @@ Mutant                  Change                                Result
 
 No mutant fails a run of section 3, since none of those runs meets an
 aged number or a candidate at a limit with the kept number behind the
-head. Without ``+limit_candidate`` the probe passes with
-``candidate_dropped`` too.
+head. The probe's candidate check kills ``condition_inverted`` and
+``candidate_dropped`` at the candidate that ``+limit_candidate`` places,
+at 1254.177 ns, and without that plusarg the probe passes with
+``candidate_dropped``.
 
 The three equivalent mutants leave the kept number at a value from the
 head less two to the head, where the design leaves the head less one.

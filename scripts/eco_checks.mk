@@ -100,14 +100,14 @@ netlist-walker-age: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
 	  echo "netlist walker age: $$verdict, expected to $(NETLIST_AGE_EXPECT), in $$seconds s, see $$log"; exit 1; \
 	fi
 
-# The probe's limit case on a routed netlist. Seed 4 of the conflicts
-# run, the probe's own, meets no checkpoint limit with a candidate in
-# the netlist, whose walker runs some cycles apart from the RTL's; seed
-# 3 meets one at about 6.2 us. There the kept number is set back behind
-# the checkpoint's head and the candidate must still be taken (section
-# 6.4 of the specification). Status 1 is a miss, 2 a run without a
+# The probe's limit case on a routed netlist, in the probe's own run.
+# At the first checkpoint limit that allows it, the probe sets the kept
+# number back behind the checkpoint's head and places a candidate, both
+# forced for one clock on the flops' QN pins, and the candidate must be
+# taken (section 6.4 of the specification). The case does not rest on a
+# seed that meets it by timing. Status 1 is a miss, 2 a run without a
 # verdict, a run that met no such limit among them.
-NETLIST_LIMIT_RUN := +test=conflicts +seed=3 +period_ns=0.8333 +limit_candidate
+NETLIST_LIMIT_RUN := $(WALKER_AGE_RUN) +limit_candidate
 NETLIST_LIMIT_DIR  = $(NETLIST_BENCH_DIR)/limit
 
 # $(call netlist_limit,NETLIST,DIR): sets rc to 0, 1 or 2
@@ -121,8 +121,8 @@ netlist_limit = mkdir -p $(2); \
   $(call CHECK_SIM,$(2)/limit_files.f,$(NETLIST_AGE_TOP),$(NETLIST_LIMIT_RUN)) > $$log 2>&1; rc=$$?; \
   seconds=$$(( $$(date +%s) - start )); \
   grep '^PROBE ' $$log; grep -m 3 '^ERROR' $$log; \
-  if ! grep -q '^PROBE limit_candidate: kept number .* at the checkpoint limit ' $$log \
-     || ! grep -q '^PROBE netlist: .* forced on the QN pins ' $$log; then \
+  if ! grep -q '^PROBE limit_candidate: checkpoint limit of head .* met candidate ' $$log \
+     || ! grep -q '^PROBE netlist: 1 forced on the QN pin of u_walker.candidate_q ' $$log; then \
     echo "netlist limit candidate: no checkpoint limit met a candidate, or no force reached the flops (exit $$rc), see $$log"; rc=2; \
   elif [ $$rc -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
        && grep -q '^PROBE limit_candidate: candidate .* taken ' $$log; then \
@@ -138,18 +138,23 @@ netlist-limit-candidate: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
 	@test -s $(NETLIST_BENCH_NETLIST) || { echo "netlist limit candidate: no netlist $(NETLIST_BENCH_NETLIST)"; exit 2; }
 	@$(call netlist_limit,$(NETLIST_BENCH_NETLIST),$(NETLIST_LIMIT_DIR)); exit $$rc
 
-# A copy of the ECO's netlist whose checkpoint term reads no candidate
-# (the new AND4 cell's candidate input tied high, as the RTL mutant
-# without !candidate_q) must lose the candidate at the limit
-NETLIST_LIMIT_CASE    := tests/cases/walker_eco_netlist_candidate_ignored.sed
+# A copy of the netlist whose checkpoint term reads no candidate must
+# lose the candidate at the limit. The default edit ties high the
+# candidate input of the ECO's AND4 cell, as the RTL mutant without
+# !candidate_q. A netlist synthesized from the patched RTL, and a layout
+# of it, takes tests/cases/walker_synth_candidate_ignored.sed
+# (NETLIST_LIMIT_CASE=...), which does the same to the synthesized cell.
+NETLIST_LIMIT_CASE    ?= tests/cases/walker_eco_netlist_candidate_ignored.sed
 NETLIST_LIMIT_CASE_DIR = $(NETLIST_LIMIT_DIR)/case
 
 netlist-limit-candidate-case: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
 	@test -s $(NETLIST_BENCH_NETLIST) || { echo "netlist limit candidate case: no netlist $(NETLIST_BENCH_NETLIST)"; exit 2; }
+	@test -f $(NETLIST_LIMIT_CASE) || { echo "netlist limit candidate case: no edit $(NETLIST_LIMIT_CASE)"; exit 2; }
 	@mkdir -p $(NETLIST_LIMIT_CASE_DIR)
+	@echo "netlist limit candidate case: $(NETLIST_LIMIT_CASE) on $(NETLIST_BENCH_NETLIST)"
 	@sed -f $(NETLIST_LIMIT_CASE) $(NETLIST_BENCH_NETLIST) > $(NETLIST_LIMIT_CASE_DIR)/candidate_ignored.v
-	@! cmp -s $(NETLIST_BENCH_NETLIST) $(NETLIST_LIMIT_CASE_DIR)/candidate_ignored.v \
-	  || { echo "netlist limit candidate case: the edit did not apply"; exit 2; }
+	@lines=$$(diff $(NETLIST_BENCH_NETLIST) $(NETLIST_LIMIT_CASE_DIR)/candidate_ignored.v | grep -c '^>'); \
+	[ $$lines -eq 1 ] || { echo "netlist limit candidate case: the edit changed $$lines lines, not one"; exit 2; }
 	@$(call netlist_limit,$(NETLIST_LIMIT_CASE_DIR)/candidate_ignored.v,$(NETLIST_LIMIT_CASE_DIR)); \
 	if [ $$rc -eq 1 ] && ! grep -q '^ERROR .*walker: candidate .* was lost' $(NETLIST_LIMIT_CASE_DIR)/limit.log; then \
 	  echo "netlist limit candidate case: the run failed, but not on the lost candidate"; rc=2; \

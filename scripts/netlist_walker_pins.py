@@ -5,8 +5,8 @@
 
 # Writes the module lre_netlist_walker_pins, which reads the registers
 # that the walker age probe watches at the QN pins of their flops and
-# can force highest_superseding there. Exits 2 when a bit has no flop,
-# more than one, or a flop without QN and CLK pins.
+# can force the kept number and the candidate there. Exits 2 when a bit
+# has no flop, more than one, or a flop without QN and CLK pins.
 #   python3 scripts/netlist_walker_pins.py --netlist build/pnr/final.v \
 #     --scope lre_netlist_walker_age_tb.u_bench.dut --output pins.sv
 
@@ -31,7 +31,7 @@ REGISTERS = [
     ("tail_seq",             "u_intake.tail_q",               32),
     ("log_size_q",           "u_walker.log_size_q",           32),
 ]
-FORCED = "highest_superseding"
+FORCED = ["highest_superseding", "candidate_q", "candidate_entry_q"]
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+\\(\S+)\s+\((.*?)\);", re.M | re.S)
 FLOP_NAME = re.compile(r"^(?P<register>[^\[$]+)(\[(?P<bit>\d+)\])?\$_\w+_$")
@@ -80,9 +80,7 @@ def main():
     def pin(register, bit, name):
         return f"{args.scope}.\\{flops[(register, bit)][1]} .{name}"
 
-    forced = next(register for signal, register, _ in REGISTERS if signal == FORCED)
-    width = widths[forced]
-
+    clock_register = next(register for signal, register, _ in REGISTERS if signal == FORCED[0])
     lines = [
         "// ------------------------------------------------------------------",
         "// walker_pins.sv: walker registers at their flops' pins",
@@ -94,19 +92,26 @@ def main():
         "",
         "module lre_netlist_walker_pins;",
         "",
-        f"  wire clk = {pin(forced, 0, 'CLK')};",
+        f"  wire clk = {pin(clock_register, 0, 'CLK')};",
     ]
     for signal, register, width in REGISTERS:
         bits = ",\n".join(f"    {pin(register, bit, 'QN')}" for bit in reversed(range(width)))
         vector = f" [{width - 1}:0]" if width > 1 else ""
         lines += ["", f"  wire{vector} {signal} = ~{{\n{bits}\n  }};"]
 
-    lines += ["", f"  logic [{width - 1}:0] held;", "",
-              f"  task automatic hold_{FORCED}(input logic [{width - 1}:0] value);", "    held = value;"]
-    lines += [f"    force {pin(forced, bit, 'QN')} = ~held[{bit}];" for bit in range(width)]
-    lines += ["  endtask", "", f"  task automatic free_{FORCED}();"]
-    lines += [f"    release {pin(forced, bit, 'QN')};" for bit in range(width)]
-    lines += ["  endtask", "", "endmodule", ""]
+    # Hold and release tasks of each forced register
+    for signal, register, width in REGISTERS:
+        if signal not in FORCED:
+            continue
+        vector = f" [{width - 1}:0]" if width > 1 else ""
+        lines += ["", f"  logic{vector} held_{signal};", "",
+                  f"  task automatic hold_{signal}(input logic{vector} value);", f"    held_{signal} = value;"]
+        lines += [f"    force {pin(register, bit, 'QN')} = ~held_{signal}" + (f"[{bit}];" if width > 1 else ";")
+                  for bit in range(width)]
+        lines += ["  endtask", "", f"  task automatic free_{signal}();"]
+        lines += [f"    release {pin(register, bit, 'QN')};" for bit in range(width)]
+        lines += ["  endtask"]
+    lines += ["", "endmodule", ""]
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines))

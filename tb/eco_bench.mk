@@ -161,6 +161,9 @@ walker-age-eco: $(ECO_DESIGN)
 	if [ $$verdict = pass ] && grep -q '^PROBE superseding_age: kept number .* set to ' $$log \
 	   && grep -q '^PROBE limit_candidate: candidate .* taken ' $$log; then \
 	  echo "walker age eco: probe PASS"; \
+	elif [ $$verdict != fail ] && grep -q '^PROBE limit_candidate: no checkpoint limit met a candidate' $$log; then \
+	  echo "walker age eco: no verdict, no checkpoint limit allowed the limit case, see $$log"; \
+	  [ $$status -ne 0 ] || status=2; \
 	else \
 	  grep -m 3 '^ERROR' $$log; echo "walker age eco: probe FAIL ($$verdict), see $$log"; status=1; \
 	fi; \

@@ -89,14 +89,21 @@ module lre_walker_age_check
   // Candidate at a checkpoint limit
   // ==================================================================
 
-  // At the first checkpoint limit that meets a candidate, the kept number
-  // is set back to the saved head less one, where the last checkpoint
-  // leaves it when no record is superseded after it. Only a number whose
-  // header is accepted is set back, so the limit waits for nothing either
-  // way. The force is released before the edge, so the candidate and the
-  // checkpoint then act on it together.
+  // The case is made at the first checkpoint limit of the open engine
+  // whose kept number has its header accepted, with three headers beyond
+  // the checkpoint's head accepted and no candidate in flight. For that
+  // one cycle the kept number is set back to the saved head less one,
+  // where the last checkpoint leaves it when no record is superseded
+  // after it, and a candidate is placed with the entry of the last
+  // accepted header. That entry lies at least two past the head, so no
+  // clamp value from the head less two to the head can stand for it, and
+  // a clamp that ignores the candidate loses it. Every number involved
+  // has its header accepted, so the limit waits for nothing either way.
+  // The forces are released before the edge, and the registers keep
+  // their values until the edge acts on them together.
   logic [SEQ_W-1:0] limit_value;
   logic [SEQ_W-1:0] limit_entry;
+  logic [SEQ_W-1:0] limit_head;
   bit               limit_forced = 1'b0;
   bit               limit_judged = 1'b0;
   bit               limit_edge   = 1'b0;
@@ -106,18 +113,24 @@ module lre_walker_age_check
     if (limit_enabled) begin
       forever begin
         @(negedge clk);
-        if (!forced && rst_n === 1'b1 && engine_open === 1'b1 && cp_state === CHECKPOINT_LIMIT && candidate_q === 1'b1
+        if (!forced && rst_n === 1'b1 && engine_open === 1'b1 && cp_state === CHECKPOINT_LIMIT
+            && candidate_q === 1'b0
             && $signed(commit_seq - highest_superseding) > 0
-            && $signed(candidate_entry_q - (saved_head - 1'b1)) > 0) break;
+            && $signed(commit_seq - cp_head) > 2) break;
       end
       limit_value = saved_head - 1'b1;
-      limit_entry = candidate_entry_q;
-      $display("PROBE limit_candidate: kept number %h set to %h at the checkpoint limit of head %h, candidate %h, commit %h, at %0.3f ns",
-               highest_superseding, limit_value, cp_head, limit_entry, commit_seq, $realtime);
+      limit_entry = commit_seq - 1'b1;
+      limit_head  = cp_head;
+      $display("PROBE limit_candidate: checkpoint limit of head %h met candidate %h, kept number %h set to %h, saved head %h, commit %h, at %0.3f ns",
+               limit_head, limit_entry, highest_superseding, limit_value, saved_head, commit_seq, $realtime);
       limit_edge = 1'b1;
       force lre_walker.highest_superseding = limit_value;
+      force lre_walker.candidate_entry_q   = limit_entry;
+      force lre_walker.candidate_q         = 1'b1;
       #0.01;
       release lre_walker.highest_superseding;
+      release lre_walker.candidate_entry_q;
+      release lre_walker.candidate_q;
       limit_forced = 1'b1;
     end
   end
@@ -135,6 +148,7 @@ module lre_walker_age_check
   bit               replaced = 1'b0;
   bit               full     = 1'b0;
   bit               reported = 1'b0;
+  bit               lost     = 1'b0;
   longint           candidates = 0;
   longint           resets     = 0;
   longint           waiting    = 0;
@@ -150,16 +164,26 @@ module lre_walker_age_check
     if (limit_edge) begin
       limit_edge = 1'b0;
     end else begin
+      lost = 1'b0;
       if (rst_n === 1'b1 && open_before === 1'b1 && engine_open === 1'b1 && candidate_before === 1'b1
           && $signed(entry_before - kept) > 0 && highest_superseding !== entry_before) begin
+        lost = 1'b1;
         fail($sformatf("walker: candidate %h newer than the kept number %h was lost, kept number %h at the checkpoint of head %h",
                        entry_before, kept, highest_superseding, cp_head));
       end
       if (limit_forced && !limit_judged) begin
         limit_judged = 1'b1;
-        if (candidate_before === 1'b1 && kept === limit_value && highest_superseding === limit_entry) begin
+        if (candidate_before === 1'b1 && entry_before === limit_entry && kept === limit_value
+            && highest_superseding === limit_entry) begin
           $display("PROBE limit_candidate: candidate %h taken at the checkpoint limit of head %h, at %0.3f ns",
-                   limit_entry, cp_head, $realtime);
+                   limit_entry, limit_head, $realtime);
+        end else begin
+          $display("PROBE limit_candidate: candidate %h lost at the checkpoint limit of head %h, kept number %h, at %0.3f ns",
+                   limit_entry, limit_head, highest_superseding, $realtime);
+          if (!lost) begin
+            fail($sformatf("walker: candidate %h newer than the kept number %h was lost at the checkpoint limit of head %h, kept number %h",
+                           limit_entry, limit_value, limit_head, highest_superseding));
+          end
         end
       end
     end

@@ -18,8 +18,9 @@ WALKER_AGE_PENDING := signoff/pending
 # The conflicts run has no superseded record after its 2295th header,
 # so the forced number ages with nothing to replace it and the log
 # still takes more than K + LOG_SIZE (256 + 1024) headers after it.
-# Before that, its one checkpoint limit that meets a candidate is taken
-# with the kept number set back behind the head.
+# Before that, at its second checkpoint limit (about 1.25 us), the probe
+# sets the kept number back behind the head and places a candidate,
+# which must be taken.
 WALKER_AGE_RUN   := +test=conflicts +seed=4 +period_ns=0.8333
 WALKER_AGE_PROBE := +age_superseding=256 +age_after=2300 +limit_candidate
 
