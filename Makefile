@@ -16,9 +16,12 @@ include scripts/rate_switch.mk
 include eco/eco.mk
 include flow/respin.mk
 include scripts/eco_checks.mk
+include scripts/respin_checks.mk
+include scripts/handoff_compare.mk
 include tb/eco_bench.mk
 
 .PHONY: all ci test bench clock-mux-bench model-test early signoff check-route check-route-case eqcheck-routed
+.PHONY: signoff-lre signoff-eco1
 
 all: test
 
@@ -57,7 +60,7 @@ model-test:
 	python3 -m unittest discover -s model
 
 test: model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed \
-      eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants
+      eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants walker-age-respin
 
 # Checks of the routed netlist and database beside those of checks.mk
 checks: check-rate-switch check-arcs
@@ -88,49 +91,90 @@ eqcheck-routed: $(PNR_DIR)/final.v
 	$(MAKE) eqcheck-netlist EQ_NETLIST=$(PNR_DIR)/final.v EQ_DIR=$(BUILD)/eqcheck_routed
 
 # Two chains run side by side: the checks that need only the sources, and
-# synthesis with the layout and its checks. Every step keeps its own
+# the respin's synthesis, layout and checks. Every step keeps its own
 # thread count, so the layout is byte for byte the one of a serial build.
 # The layout waits for synthesis, since its stages hash the netlist
-# without depending on it.
+# without depending on it. The layouts of releases 1.0.1 and 1.1 are
+# rebuilt and checked by make signoff.
 CI_JOBS    ?= 6
 CI_SOURCES := model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed \
-              eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants
-CI_LAYOUT  := eqcheck final util util_routed check-route check-route-case eqcheck-routed early
-CI_ECO     := eco-layout eco-edits-case eco-check-route eco-eqcheck eco-eqcheck-routed
+              eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants walker-age-respin
+CI_RESPIN  := respin-placed-check respin-layout-check respin-check-route check-route-case respin-eqcheck-routed
 
-.PHONY: ci-sources ci-layout
+.PHONY: ci-sources ci-respin
 
 # The floorplan stage also writes the geometry that the clock-tree stage
 # reads, which a parallel make must be told
 $(PNR_DIR)/floorplan_geometry.tcl: $(PNR_DIR)/floorplan.odb ;
 
-# The patched RTL is copied once, ahead of both chains. The ECO runs on
-# the layout's routed database once that has passed its checks, through
-# its detailed route and final netlist, whose equivalence is proven with
-# the patched RTL's synthesis, and that with the patched RTL.
+# The patched RTL is copied once, ahead of both chains. From placement
+# on, the early sign-off run and the proof of the patched RTL's
+# synthesis go beside the layout. The routed netlist is proven equal to
+# that synthesis.
 ci:
 	$(MAKE) eco-rtl
-	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-sources ci-layout
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-sources ci-respin
 
 ci-sources: $(CI_SOURCES)
 
-ci-layout:
-	$(MAKE) synth eco-synth eco-logic
-	$(MAKE) $(CI_LAYOUT)
-	$(MAKE) -j 2 --output-sync=target $(CI_ECO)
+ci-respin:
+	$(MAKE) eco-synth
+	$(MAKE) respin-place
+	$(MAKE) -j 3 --output-sync=target respin-final respin-early eco-eqcheck
+	$(MAKE) $(CI_RESPIN)
 
 # ==================================================================
 # Whole sign-off
 # ==================================================================
 
+# RELEASE=1 applies the release bars, RECORD=1 writes the run's figures
+# to runs/signoff.csv
+RELEASE ?=
+RECORD  ?=
+SIGNOFF_FLAGS := $(if $(filter-out 0,$(RELEASE)),--release) $(if $(filter-out 0,$(RECORD)),--record)
+
+# Builds of the three layouts, in this order, since the ECO starts from
+# r09's routed database and the respin is held to r09's abstract
+R09_BUILD    := synth final $(PNR_DIR)/final.gds
+ECO_BUILD    := eco-rtl eco-synth eco-logic eco-final eco-gds
+RESPIN_BUILD := respin-gds
+
+# Checks that CI ran on r09 and the ECO while they were the landing's
+# layouts
+R09_CHECKS := eqcheck util util_routed check-route eqcheck-routed early
+ECO_CHECKS := eco-edits-case eco-check-route eco-eqcheck-routed
+
 # Every result from the sources to GDS: the frozen design's layout
-# (release 1.0.1, run r09), the walker ECO on its routed database, the
-# command on the ECO's configuration and the project's own checks on the
-# ECO's layout. The checks run whatever the command's verdict.
+# (release 1.0.1, run r09), the walker ECO on its routed database
+# (release 1.1, run r10), and the respin (release 1.2), which the
+# command signs off. The project's own checks and proofs of the respin
+# follow, then those of r09 and the ECO, whatever the command's verdict.
+# A failed step leaves a mark that fails the target at its end. The
+# command stands on a line without a make call, so that make -n prints
+# it and does not start it.
+SIGNOFF_FAILED = $(BUILD)/signoff/$(1).failed
+
+signoff: $(R09_BUILD) $(ECO_BUILD) $(RESPIN_BUILD)
+	@mkdir -p $(BUILD)/signoff && rm -f $(call SIGNOFF_FAILED,lre_respin)
+	$(SIGNOFF) run $(RESPIN_CONFIG) --out $(BUILD)/signoff/lre_respin -j 4 $(SIGNOFF_FLAGS) \
+	  || touch $(call SIGNOFF_FAILED,lre_respin)
+	$(MAKE) -k respin-checks respin-eqcheck-routed eco-eqcheck || touch $(call SIGNOFF_FAILED,lre_respin)
+	$(MAKE) -k $(R09_CHECKS) $(ECO_CHECKS) || touch $(call SIGNOFF_FAILED,lre_respin)
+	@test ! -f $(call SIGNOFF_FAILED,lre_respin) || { echo "make signoff: FAIL"; exit 1; }
+
+# Sign-off of the earlier releases on their own layouts, each with its
+# own checks and proofs
 ECO_CONFIG := signoff/lre_eco1.toml
 
-signoff: synth final $(PNR_DIR)/final.gds eco-rtl eco-synth eco-logic eco-final eco-gds
-	@status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/lre_eco1 -j 4 || status=1; \
-	$(MAKE) -k eco-checks eco-eqcheck eco-eqcheck-routed || status=1; \
-	exit $$status
+signoff-lre: $(R09_BUILD)
+	@mkdir -p $(BUILD)/signoff && rm -f $(call SIGNOFF_FAILED,lre)
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/lre -j 4 $(SIGNOFF_FLAGS) || touch $(call SIGNOFF_FAILED,lre)
+	$(MAKE) -k checks eqcheck eqcheck-routed || touch $(call SIGNOFF_FAILED,lre)
+	@test ! -f $(call SIGNOFF_FAILED,lre) || { echo "make signoff-lre: FAIL"; exit 1; }
+
+signoff-eco1: $(R09_BUILD) $(ECO_BUILD)
+	@mkdir -p $(BUILD)/signoff && rm -f $(call SIGNOFF_FAILED,lre_eco1)
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/lre_eco1 -j 4 $(SIGNOFF_FLAGS) \
+	  || touch $(call SIGNOFF_FAILED,lre_eco1)
+	$(MAKE) -k eco-checks eco-eqcheck eco-eqcheck-routed || touch $(call SIGNOFF_FAILED,lre_eco1)
+	@test ! -f $(call SIGNOFF_FAILED,lre_eco1) || { echo "make signoff-eco1: FAIL"; exit 1; }
