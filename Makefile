@@ -99,7 +99,8 @@ eqcheck-routed: $(PNR_DIR)/final.v
 CI_JOBS    ?= 6
 CI_SOURCES := model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed \
               eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants walker-age-respin
-CI_RESPIN  := respin-placed-check respin-layout-check respin-check-route check-route-case respin-eqcheck-routed
+CI_RESPIN  := respin-placed-check respin-layout-check respin-pins-kept respin-pins-kept-case respin-check-route \
+              check-route-case respin-eqcheck-routed
 
 .PHONY: ci-sources ci-respin
 

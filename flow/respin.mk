@@ -18,7 +18,7 @@ RESPIN_PINS    := flow/r09_pins.tcl
 RESPIN_RUN      = PNR_DIR=$(RESPIN_DIR) PNR_NETLIST=$(RESPIN_NETLIST) FLOORPLAN_PINS=$(RESPIN_PINS)
 
 .PHONY: respin-place respin-cts respin-global-route respin-route respin-final respin-gds respin-layout
-.PHONY: respin-route-timing respin-pins-check respin-pins-check-case
+.PHONY: respin-route-timing respin-pins-check respin-pins-check-case respin-pins-kept respin-pins-kept-case
 
 respin-place: eco-synth
 	$(MAKE) place $(RESPIN_RUN)
@@ -48,16 +48,28 @@ R09_DIR ?= $(PNR_DIR)
 respin-pins-check:
 	$(PYTHON) flow/keep_pins.py --def $(R09_DIR)/final.def --run r09 --output $(RESPIN_PINS) --check
 
-# A copy of r09's DEF with one pin moved by one track must fail the check
+# The respin's routed DEF must hold the listed pins. This needs no
+# build of r09, so CI runs it.
+respin-pins-kept:
+	$(PYTHON) flow/keep_pins.py --def $(RESPIN_DIR)/final.def --run r09 --output $(RESPIN_PINS) --check
+
+# A copy of a DEF with one pin moved by one track must fail the check
 RESPIN_PINS_CASE     := tests/cases/pin_moved.sed
 RESPIN_PINS_CASE_DIR  = $(RESPIN_DIR)/pins_case
 
-respin-pins-check-case:
+# $(call pins_case,DEF,NAME)
+define pins_case
 	@mkdir -p $(RESPIN_PINS_CASE_DIR)
-	@sed -f $(RESPIN_PINS_CASE) $(R09_DIR)/final.def > $(RESPIN_PINS_CASE_DIR)/pin_moved.def
-	@! cmp -s $(R09_DIR)/final.def $(RESPIN_PINS_CASE_DIR)/pin_moved.def \
-	  || { echo "respin pins check case: the edit did not apply"; exit 2; }
-	@rc=0; $(PYTHON) flow/keep_pins.py --def $(RESPIN_PINS_CASE_DIR)/pin_moved.def --run r09 --output $(RESPIN_PINS) \
+	@sed -f $(RESPIN_PINS_CASE) $(1) > $(RESPIN_PINS_CASE_DIR)/$(2).def
+	@! cmp -s $(1) $(RESPIN_PINS_CASE_DIR)/$(2).def || { echo "$(2): the edit did not apply"; exit 2; }
+	@rc=0; $(PYTHON) flow/keep_pins.py --def $(RESPIN_PINS_CASE_DIR)/$(2).def --run r09 --output $(RESPIN_PINS) \
 	  --check || rc=$$?; \
-	if [ $$rc -eq 1 ]; then echo "respin pins check case: the moved pin is reported as expected"; \
-	else echo "respin pins check case: expected a miss, exit status $$rc"; exit 1; fi
+	if [ $$rc -eq 1 ]; then echo "$(2): the moved pin is reported as expected"; \
+	else echo "$(2): expected a miss, exit status $$rc"; exit 1; fi
+endef
+
+respin-pins-check-case:
+	$(call pins_case,$(R09_DIR)/final.def,respin_pins_check_case)
+
+respin-pins-kept-case:
+	$(call pins_case,$(RESPIN_DIR)/final.def,respin_pins_kept_case)

@@ -103,7 +103,8 @@ respin-checks:
 	  test -f $$file || { echo "respin-checks: $$file is missing"; exit 2; }; \
 	done
 	@status=0; \
-	$(MAKE) -k respin-layout-check respin-layout-check-case respin-pins-check respin-pins-check-case || status=1; \
+	$(MAKE) -k respin-layout-check respin-layout-check-case respin-pins-check respin-pins-check-case \
+	  respin-pins-kept respin-pins-kept-case || status=1; \
 	$(MAKE) -k checks check-rate-switch check-arcs netlist-wrap netlist-wrap-case netlist-walker-age \
 	  netlist-limit-candidate netlist-limit-candidate-case $(RESPIN_CHECK_SETTINGS) \
 	  NETLIST_AGE_EXPECT=pass NETLIST_LIMIT_CASE=$(RESPIN_LIMIT_CASE) || status=1; \
