@@ -39,6 +39,11 @@ r09  c48df64       global route             +12.5           0         +9.3      
 r09  c48df64       routed, ECO, extracted   +26.5           0         +15.0      1         0    98,296         62.40%
 r10  c48df64, eco  ECO, global route        +10.5           0         +13.6      n/a       n/a  n/a            n/a
 r10  c48df64, eco  routed, fill, extracted   +15.4           0         +15.0      n/a       0    98,501         62.45%
+r11  c48df64, eco  synthesis                -53.6 (ideal)   -1,982    n/a        n/a       n/a  85,329         n/a
+r11  c48df64, eco  placement                +43.7           0         n/a        n/a       n/a  n/a            61.92%
+r11  c48df64, eco  clock tree and repair    +6.6            0         +6.7       n/a       n/a  n/a            n/a
+r11  c48df64, eco  global route             +21.6           0         +6.5       1         n/a  n/a            n/a
+r11  c48df64, eco  routed, ECO, extracted   +26.2           0         +14.9      1         0    99,013         62.84%
 ===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
 
 The layout of r03 was made from a copy of a netlist synthesized from the
@@ -87,3 +92,11 @@ r10 were built again from a clean checkout of commit 3ac0171, byte for
 byte, and a second release run on that build, which tried the tool row
 again, ended the same way (29 passed, 27 figures matched, the same 32
 registers undecided; section 9 of the record).
+
+Run r11 is the respin of release 1.2: the RTL of r10 (c48df64 with the
+walker patch), synthesized again and taken through every stage of the
+flow into ``build/respin`` (``make respin-layout``) on r09's floorplan,
+with r09's signal pins set by ``flow/r09_pins.tcl``. As for the runs
+above, its rows from the clock tree on are the stage's own report of
+every mode and corner in one session, and its placement row is the
+placement timing report at SS. Its record is ``r11_respin.rst``.
