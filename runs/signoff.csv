@@ -49,3 +49,28 @@ lre_eco1,setup_slack_ns,0.022795
 lre_eco1,synth_cells,85329
 lre_eco1,timed_endpoints,126546
 lre_eco1,wire_length_um,917872
+lre_respin,bench_cycles,10036
+lre_respin,bench_fg_req_beats_per_cycle,1
+lre_respin,bench_fg_rsp_beats_per_cycle,1
+lre_respin,bench_intake_to_command_cycles,7
+lre_respin,bench_media_beats_per_cycle,1
+lre_respin,bench_mem_cmd_beats_per_cycle,1
+lre_respin,bench_mem_rsp_beats_per_cycle,1
+lre_respin,bench_read_return_cycles,1
+lre_respin,bench_replay_share_pace_4000,0.704
+lre_respin,bench_shortest_core_phase_ps,416.7
+lre_respin,bench_workload_end_ns,8083
+lre_respin,bench_workload_start_ns,3082.6
+lre_respin,cell_area_um2,14794.1
+lre_respin,core_area_um2,45416.8
+lre_respin,die_area_um2,47327.8
+lre_respin,excepted_endpoints,1236
+lre_respin,exceptions,28
+lre_respin,hold_slack_ns,0.014495
+lre_respin,max_delays_ns,0.8333
+lre_respin,period_ns,0.8333
+lre_respin,power_mw,279.867
+lre_respin,setup_slack_ns,0.02571
+lre_respin,synth_cells,85329
+lre_respin,timed_endpoints,126546
+lre_respin,wire_length_um,911265
