@@ -15,7 +15,8 @@ Its fix is now part of the specification, and the last column names the
 testbench run, model or flow run that covers it. Testbench runs are named
 by their ``+test=`` argument. R21 was found after release 1.0.1 by the
 message model with wrapping sequence numbers. Release 1.0.1 keeps the
-fault, and its fix is the walker ECO.
+fault. Its fix is the walker patch, made as an ECO in release 1.1 and
+taken through the whole flow in release 1.2 (run r11).
 
 .. list-table::
    :header-rows: 1
@@ -172,5 +173,7 @@ fault, and its fix is the walker ECO.
        arrives in the same cycle (6.4). The limit of that checkpoint is
        taken before the change.
      - message model, ``messages_stale_limit`` with the rule off; walker
-       age probe on the patched RTL (``make walker-age-eco``); mutants of
-       the new lines (``make eco-mutants``)
+       age probe on the patched RTL (``make walker-age-eco``) and on the
+       routed netlists of r10 and r11, with its limit-candidate case met
+       at a set step (``make netlist-walker-age netlist-limit-candidate``);
+       mutants of the new lines (``make eco-mutants``)
