@@ -92,7 +92,8 @@ its own checks and proofs. ``build`` may be a link to a scratch folder.
 ``make ci`` is the test command of a landing. The flow runs at fixed
 thread counts, and builds from clean checkouts have given the routed
 netlists and DEFs of r09 and r10 again byte for byte (sections 5.9 and
-6.1).
+6.1), the last from commit bc2eb05 beside r11 (section 8 of the record
+of run r11).
 
 4 Release 1.2
 =============

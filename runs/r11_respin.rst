@@ -265,7 +265,12 @@ Sign-off verdict, record run       PASS          FAIL (tool    PASS
 ``.ci/run`` on a clean checkout of commit bc2eb05, with an empty home
 folder, passed in 30 minutes (1,798 s) beside this record run, and gave
 r11's routed netlist (MD5 ``d35a063b...``) and DEF (``436775ce...``)
-byte for byte.
+byte for byte. On the same checkout, ``make synth final
+build/pnr/final.gds eco-rtl eco-synth eco-logic eco-final eco-gds``
+then built r09 and r10 in 52 minutes, and their routed netlists and
+DEFs equal those of releases 1.0.1 (``3080a4fb...``, ``14ec5b4d...``) and
+1.1 (``e0d8f5eb...``, ``5820b5f5...``) byte for byte, so the respin's
+flow changes left both unchanged.
 
 9 Not run or not judged
 =======================
