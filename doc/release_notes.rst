@@ -201,9 +201,12 @@ Mutants caught                   26 of 30, 14 of 20  29 of 30, 20 of 20
 Line and branch coverage         90%                 99.56%, 99.09%
 ===============================  ==================  ====================================
 
-The release run of release 1.2, ``make signoff RELEASE=1`` from a clean
-checkout of the release commit as one command, had not been made when
-these notes were written, so release 1.2 is not yet signed off.
+The sign-off command alone with ``--release`` on the same build ended
+in **SIGNOFF PASS** too, with 30 groups passed and all 27 recorded
+figures matched. The release run of release 1.2, ``make signoff
+RELEASE=1`` from a clean checkout of the release commit as one command,
+had not been made when these notes were written, so release 1.2 is not
+yet signed off.
 
 5 Release 1.1
 =============

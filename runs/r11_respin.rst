@@ -272,8 +272,33 @@ DEFs equal those of releases 1.0.1 (``3080a4fb...``, ``14ec5b4d...``) and
 1.1 (``e0d8f5eb...``, ``5820b5f5...``) byte for byte, so the respin's
 flow changes left both unchanged.
 
-9 Not run or not judged
-=======================
+9 Release bars on the same build
+================================
+
+The sign-off command then ran with ``--release`` on the same files
+(``signoff run signoff/lre_respin.toml --release -j 8``), on the machine
+alone for most of its time. It ended in **SIGNOFF PASS** with 30 groups
+passed and all 27 recorded figures matched, in 2 hours 2 minutes. This
+is not the release run of release 1.2, which ``make signoff RELEASE=1``
+makes from a clean checkout of the release commit. The last lines of its
+log:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3377 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS lre_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Beside it, the checks that ``make signoff`` runs on r09 and the ECO
+after the respin's (``make eqcheck util util_routed check-route
+eqcheck-routed early eco-edits-case eco-check-route
+eco-eqcheck-routed``) passed in 15 minutes.
+
+10 Not run or not judged
+========================
 
 The release run of release 1.2 (``make signoff RELEASE=1`` from a clean
 checkout of the release commit) was not run with this record. DRC ran

@@ -99,4 +99,6 @@ flow into ``build/respin`` (``make respin-layout``) on r09's floorplan,
 with r09's signal pins set by ``flow/r09_pins.tcl``. As for the runs
 above, its rows from the clock tree on are the stage's own report of
 every mode and corner in one session, and its placement row is the
-placement timing report at SS. Its record is ``r11_respin.rst``.
+placement timing report at SS. Its record is ``r11_respin.rst``. Its
+whole sign-off run with ``--record``, and a run of the command with
+``--release`` on the same build, ended in SIGNOFF PASS.
