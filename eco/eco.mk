@@ -2,13 +2,13 @@
 # eco.mk: patched RTL copy, synthesis and layout of ECO 1
 # ------------------------------------------------------------------
 
-# The frozen RTL stays in rtl/. The change of record is a patch, which
-# is applied here to a copy, and a design description that names the
-# copy is written beside it for sign-off and the benches.
+# The frozen RTL stays in rtl/. Each change of record is a patch, and
+# the patches are applied in this order to a copy. A design description
+# that names the copy is written beside it for sign-off and the benches.
 ECO_DIR       ?= $(BUILD)/eco1
 ECO_RTL_DIR   := $(ECO_DIR)/rtl
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_PATCH     := eco/lre_walker_superseding.patch
+ECO_PATCH     := eco/lre_walker_superseding.patch eco/lre_regs_fabric_release.patch
 ECO_DESIGN    := $(ECO_DIR)/design.json
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
 
@@ -27,8 +27,9 @@ $(ECO_DIR)/rtl.sha256: FORCE
 $(ECO_DESIGN) $(ECO_RTL_FILES) &: $(ECO_DIR)/rtl.sha256
 	rm -rf $(ECO_RTL_DIR) $(ECO_DESIGN) && mkdir -p $(ECO_RTL_DIR)
 	cp $(RTL_FILES) $(ECO_RTL_DIR)/
-	patch -d $(ECO_DIR) -p1 -F 0 --no-backup-if-mismatch -i $(abspath $(ECO_PATCH)) > $(ECO_DIR)/patch.log \
-	  || { cat $(ECO_DIR)/patch.log; rm -rf $(ECO_RTL_DIR); exit 1; }
+	for patch in $(abspath $(ECO_PATCH)); do \
+	  patch -d $(ECO_DIR) -p1 -F 0 --no-backup-if-mismatch -i $$patch || exit 1; \
+	done > $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; rm -rf $(ECO_RTL_DIR); exit 1; }
 	! grep -q -i 'offset\|fuzz\|hunk' $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; rm -rf $(ECO_RTL_DIR); exit 1; }
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]]; \
