@@ -26,7 +26,8 @@ File                         Contents
 ``lre_tb_pkg.sv``            SEC-DED and CRC-32C codes, media image, scoreboard
 ``lre_tb_host.sv``           foreground host model with random valid and ready
 ``lre_tb_media.sv``          media model with backpressure and reordered returns
-``lre_tb_ahb.sv``            AHB-Lite master with pipelined transfers
+``lre_tb_ahb.sv``            AHB-Lite master with pipelined transfers, on a bus of
+                             its own or behind an interconnect
 ``lre_tb_port_check.sv``     valid and payload hold checker
 ``lre_tb_clock_check.sv``    phase monitor of a clock, by default ``core_clk_out``
 ``lre_tb.sv``                clocks, resets, engine, tests and watchdog
@@ -115,11 +116,24 @@ its newest surviving record.
 
 Every valid output is checked to stay high with a stable payload until its
 transfer. While ``core_rst_n`` is low no foreground or media ready or
-valid output may be high, and while ``hresetn`` is low ``ahb_hreadyout``
-must be low. ``core_clk_out`` must show no high or low phase shorter than
-416.6 ps, except a phase that a clock mux reset or a change of
-``test_mode`` touches. The AHB master checks the two-cycle
-ERROR response. A watchdog ends a run that stops making progress.
+valid output may be high. While ``hresetn`` is low ``ahb_hreadyout`` must
+be high and ``ahb_hresp`` OKAY at every ``hclk`` edge after the first, as
+the AMBA 3 AHB-Lite protocol requires of a slave in reset. An unknown
+value fails, and the first miss of each reset is reported.
+``core_clk_out`` must show no high or low phase shorter than 416.6 ps,
+except a phase that a clock mux reset or a change of ``test_mode``
+touches. The AHB master checks the two-cycle ERROR response. A watchdog
+ends a run that stops making progress.
+
+The AHB master is reset with ``hresetn``. From its fall the master
+drives IDLE with ``ahb_hsel`` low, and it starts no address phase until
+the rise. On the bus of its own that most runs use, ``ahb_hready`` is the
+slave's ``ahb_hreadyout``. The runs of section 3.3 put the slave behind
+an interconnect instead, where ``ahb_hready`` is high while no data phase
+is outstanding and is the slave's ``ahb_hreadyout`` while the slave owns
+one, that is, while it was selected at the last edge with ``ahb_hready``
+high. The interconnect is reset with ``hresetn``. There an IDLE transfer
+to the slave must get a zero wait state OKAY response.
 
 2.5 Walker property
 -------------------
@@ -241,12 +255,12 @@ Edit in ``tests/cases/``                             Netlist and cell
 ``walker_eco_netlist_candidate_ignored.sed``         the ECO's routed netlist, pin B of the ECO's
 (default)                                            AND4 cell ``eco1_cell_91``
 ``walker_synth_candidate_ignored.sed``               the synthesis of the patched RTL and every
-                                                     layout of it, pin B of the AND4 cell
-                                                     ``_137648_``
+                                                     layout of it, pin A of the AND2 cell
+                                                     ``_128331_``
 ===================================================  ==============================================
 
 The frozen walker of release 1.0.1 has no clamp, and its synthesis has
-another cell under the name ``_137648_``, which the second edit excludes
+another cell under the name ``_128331_``, which the second edit excludes
 by its master. On that netlist the case cannot run and stops with
 status 2.
 
@@ -365,7 +379,10 @@ same top in the sign-off configuration, which the coverage and mutant
 checks run in Verilator (every run must pass there with no mutant on)
 but the bench and netlist checks do not, and which a release run does
 not count. ``make walker-property`` runs it in the simulator with the
-walker property bound, and fails unless it ends in ``BENCH PASS``.
+walker property bound, and fails unless it ends in ``BENCH PASS``. Two
+more runs check the AHB slave around the fabric reset (section 3.3).
+They stand in ``tb/runs.txt`` beside the thirteen and are extra benches
+of the configuration ``lre_respin``, like ``wrap``.
 
 =====================================  ==================================================================
 Run                                    Coverage
@@ -529,6 +546,95 @@ power failure                  512           saved head ``FFFFFF88``, record ``0
 TC-M1                          512           ``RECOVERY_END`` ``FFFFFFF9`` at the uncorrectable
                                              header and ``TAIL`` ``000001F9``
 =============================  ============  ==================================================
+
+3.3 Fabric reset
+----------------
+
+The AMBA 3 AHB-Lite protocol lets a master start a transfer in the first
+cycle after ``hresetn`` rises, and the slave cannot refuse an address
+phase. Edge 1 is the first ``hclk`` rising edge after the rise. The
+fabric reset synchronizer releases at edge 2, or at edge 3 when the rise
+falls in its setup window, so an address phase at edges 1 to 3 can meet
+the slave before, at and after its release. Both runs put the slave
+behind the interconnect of section 2.4.
+
+===================================  ==========================================================
+Run                                  Coverage
+===================================  ==========================================================
+``+test=fabric_release +seed=14``    the first transfers after ``hresetn``: every sequence of
+                                     the table below at each release and edge, 48 resets of
+                                     40 ns, then the engine opens
+``+test=fabric_reset +seed=15``      ``ahb_hreadyout`` and ``ahb_hresp`` throughout ``hresetn``
+                                     with the engine open: six resets with no transfer to the
+                                     slave, four in a wait state of a word read or write, two
+                                     in the first cycle of an ERROR response
+===================================  ==========================================================
+
+In ``fabric_release`` the master is idle when ``hresetn`` falls, and the
+first address phase of a sequence is taken at edge 1, 2 or 3. The edges
+before it carry IDLE, with ``ahb_hsel`` high in half the cases. The rise
+falls in four places:
+
+- on an ``hclk`` rising edge, which the synchronizer takes, so it
+  releases at edge 1;
+- at a random phase, and 50 ps before edge 1, where it releases at edge 2;
+- 10 ps after edge 1 at the slave, with the master out of reset 50 ps
+  before that edge, where it releases at edge 3. This stands for a rise
+  in the synchronizer's setup window that it resolves low.
+
+The four sequences are pipelined, and are listed below.
+
+==================  ============================================  =================================================
+Sequence            Transfers                                     Required outcome
+==================  ============================================  =================================================
+write first         write ``PACE``, read ``PACE``, read ``ID``    each served or answered ERROR
+read first          read ``ID``, read ``PACE``, write ``PACE``,   each served or answered ERROR
+                    read ``PACE``
+wrong size          write ``PACE`` with size 0 or 1, read         ERROR for the first two, and ``PACE`` unchanged
+                    ``PACE`` with size 3 to 7, read ``PACE``
+core in reset       write ``PACE``, read ``ID``, with             ERROR for both, and ``PACE`` 0 after the core
+                    ``core_rst_n`` low with ``hresetn`` and       reset
+                    until the sequence ends
+==================  ============================================  =================================================
+
+A write that is served must take effect, and one answered ERROR must
+have none, which a read of ``PACE`` after the sequence checks. A read
+that is served must return the register, ``PACE`` as the transfers
+before it left it. ``PACE`` is read before each reset, so a read that
+returns that last value instead is reported as such.
+
+In ``fabric_reset``, ``ahb_hreadyout`` must be 1 and ``ahb_hresp`` 0 from
+1 ps after the fall of ``hresetn`` to its rise, checked at every ``hclk``
+edge and at every change of either output. A transfer in progress must
+end abandoned, and ``PACE`` must then hold its old value or, after a
+write, the written one. Each reset is followed by a read of ``PACE``,
+whose address phase falls in the first cycles after the release.
+
+``make fabric-release`` runs both in the simulator on the RTL copy that
+``make eco-rtl`` writes, and passes only with ``BENCH PASS`` from both.
+``make fabric-release-case`` runs them on release 1.2's RTL, the frozen
+RTL with the walker patch alone, and passes only if each fails with its
+own message: a write answered OKAY without effect or a read that returns
+the value read before the reset, and ``ahb_hreadyout`` 0 while
+``hresetn`` is low. ``make netlist-fabric-release`` runs both on a
+routed netlist with the cell models of the four-state reset check, and
+``make netlist-fabric-release-case`` on r09's routed netlist, whose
+slave is the frozen one, where each must fail with the same message.
+``make walker-property`` runs them with the walker property bound,
+which they never evaluate. Neither runs with the age probe or the
+walker mutants.
+
+The results of one run of each in the simulator are listed below.
+
+==================  =============  ============================================  ==================================
+Run                 Simulated      Block's current RTL                           Release 1.2
+==================  =============  ============================================  ==================================
+``fabric_release``  5.74 us        ``BENCH PASS``, every first transfer served   a read of ``PACE`` at edge 1
+                                   or answered ERROR as required                 answered OKAY with the value read
+                                                                                 before the reset
+``fabric_reset``    1.45 us        ``BENCH PASS``                                ``ahb_hreadyout`` 0 from the fall
+                                                                                 of ``hresetn``
+==================  =============  ============================================  ==================================
 
 4 Debug options
 ===============

@@ -54,3 +54,13 @@ files    = ["tb/lre_tb_pkg.sv", "tb/lre_tb_clock_check.sv", "tb/lre_tb_port_chec
             "tb/lre_tb_media.sv", "tb/lre_tb_ahb.sv", "tb/lre_tb.sv", "tb/lre_walker_age_check.sv"]
 plusargs = ["+test=conflicts +seed=4 +period_ns=0.8333 +age_superseding=256 +age_after=2300 +limit_candidate"]
 timescale = "1ns/100fs"
+
+# The AHB slave around the fabric reset, on a bus whose HREADY is high
+# while no data phase is pending. The design description holds twelve
+# runs, the most that sign-off takes there.
+[[extra_bench]]
+top      = "lre_tb"
+files    = ["tb/lre_tb_pkg.sv", "tb/lre_tb_clock_check.sv", "tb/lre_tb_port_check.sv", "tb/lre_tb_host.sv",
+            "tb/lre_tb_media.sv", "tb/lre_tb_ahb.sv", "tb/lre_tb.sv"]
+plusargs = ["+test=fabric_release +seed=14", "+test=fabric_reset +seed=15"]
+timescale = "1ns/100fs"

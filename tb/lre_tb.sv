@@ -181,9 +181,14 @@ module lre_tb;
     .mem_rsp_ecc   (mem_rsp_ecc)
   );
 
+  // The master leaves reset with hresetn, or a little earlier where a
+  // test models a rise that the slave's synchronizer misses
+  logic master_released = 1'b0;
+  wire  master_hresetn  = hresetn || master_released;
+
   lre_tb_ahb u_ahb (
     .hclk          (hclk),
-    .hresetn       (hresetn),
+    .hresetn       (master_hresetn),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -225,9 +230,8 @@ module lre_tb;
     .test_mode (test_mode)
   );
 
-  // Ready outputs are forced low once a reset has been seen at an edge
+  // Core ready outputs are forced low once a reset has been seen at an edge
   bit core_reset_seen;
-  bit fabric_reset_seen;
 
   always @(posedge core_clk_out) begin
     if (!core_rst_n && core_reset_seen) begin
@@ -237,12 +241,23 @@ module lre_tb;
     core_reset_seen = !core_rst_n;
   end
 
-  // scan_out is 0 in the RTL and carries the chains once the layout
-  // inserts scan, so the same bench cannot judge it on both; the scan
-  // shift check covers the chains
+  // The AHB slave keeps HREADYOUT high and HRESP OKAY in fabric reset,
+  // judged from the third hclk edge of each reset, when its synchronous
+  // reset has acted at power-on too. The first miss of each reset is
+  // reported. scan_out is 0 in the RTL and carries the chains once the
+  // layout inserts scan, so the same bench cannot judge it on both; the
+  // scan shift check covers the chains.
+  bit fabric_reset_reported;
+  int fabric_reset_edges;
+
   always @(posedge hclk) begin
-    if (!hresetn && fabric_reset_seen && ahb_hreadyout !== 1'b0) fail("ahb_hreadyout is not low in fabric reset");
-    fabric_reset_seen = !hresetn;
+    if (!hresetn && fabric_reset_edges >= 2 && !fabric_reset_reported) begin
+      if (ahb_hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b in fabric reset, not high", ahb_hreadyout));
+      if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp is %b in fabric reset, not OKAY", ahb_hresp));
+      fabric_reset_reported = ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0;
+    end
+    if (hresetn) fabric_reset_reported = 1'b0;
+    fabric_reset_edges = hresetn ? 0 : fabric_reset_edges + 1;
   end
 
   // ==================================================================
@@ -2385,6 +2400,278 @@ module lre_tb;
   endtask
 
   // ==================================================================
+  // Fabric reset behind an interconnect
+  // ==================================================================
+
+  localparam int WINDOW_WRITE_FIRST = 0;
+  localparam int WINDOW_READ_FIRST  = 1;
+  localparam int WINDOW_SIZE        = 2;
+  localparam int WINDOW_CORE_RESET  = 3;
+
+  string window_names [4] = '{"write first", "read first", "wrong size", "core in reset"};
+
+  // PACE as the window's transfers leave it, and the last value read
+  logic [31:0] window_pace;
+  int          window_served [4];
+  int          window_refused [4];
+
+  function automatic string register_name(logic [11:0] addr);
+    return (addr == REG_ID) ? "ID" : "PACE";
+  endfunction
+
+  // hresetn, and core_rst_n for the core case, held for the minimum
+  // length with the master idle, then released at a phase after an hclk
+  // rising edge. Edge 1 is the first rising edge after the release, and
+  // the first address phase is taken at address_edge. For a missed
+  // release the master leaves reset 50 ps before edge 1 and hresetn
+  // reaches the slave 10 ps after it. That stands for a rise in the
+  // synchronizer's setup window that it resolves low, so its output
+  // rises at edge 3.
+  task automatic fabric_window_case(int kind, real release_phase, bit missed, int address_edge);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] pace;
+    logic [31:0] expected;
+    logic [31:0] data;
+    bit          writes [];
+    logic [11:0] addrs [];
+    logic [2:0]  sizes [];
+    logic [31:0] wdatas [];
+    logic [31:0] rdatas [];
+    int          resps [];
+    int          write_resp;
+    bit          idle_selected;
+    string       where;
+    string       what;
+
+    where = $sformatf("fabric release, %s, %s, address phase at edge %0d", window_names[kind],
+                      missed ? "rise 10 ps after edge 1" : $sformatf("rise %0.3f ns after an hclk edge", release_phase),
+                      address_edge);
+    previous = window_pace;
+    do value = 32'(urange(1, 65535)); while (value == previous);
+
+    // Transfers of the window, pipelined
+    case (kind)
+      WINDOW_WRITE_FIRST: begin
+        writes = '{1'b1, 1'b0, 1'b0};
+        addrs = '{REG_PACE, REG_PACE, REG_ID};
+        sizes = '{3'd2, 3'd2, 3'd2};
+      end
+      WINDOW_READ_FIRST: begin
+        writes = '{1'b0, 1'b0, 1'b1, 1'b0};
+        addrs = '{REG_ID, REG_PACE, REG_PACE, REG_PACE};
+        sizes = '{3'd2, 3'd2, 3'd2, 3'd2};
+      end
+      WINDOW_SIZE: begin
+        writes = '{1'b1, 1'b0, 1'b0};
+        addrs = '{REG_PACE, REG_PACE, REG_PACE};
+        sizes = '{3'(urange(0, 1)), 3'(urange(3, 7)), 3'd2};
+      end
+      default: begin
+        writes = '{1'b1, 1'b0};
+        addrs = '{REG_PACE, REG_ID};
+        sizes = '{3'd2, 3'd2};
+      end
+    endcase
+    wdatas = new[writes.size()];
+    foreach (wdatas[i]) wdatas[i] = writes[i] ? value : 32'(rand64());
+
+    // Reset with no transfer outstanding
+    hcycles(urange(1, 3));
+    #(off_edge_ns + urange(0, 2000) * 0.001);
+    hresetn = 1'b0;
+    if (kind == WINDOW_CORE_RESET) core_rst_n = 1'b0;
+    #(reset_ns);
+    @(posedge hclk);
+    if (missed) begin
+      #(period_h_ns - 0.05);
+      master_released = 1'b1;
+      fork
+        begin
+          @(posedge hclk);
+          #(0.01);
+          hresetn = 1'b1;
+          #(u_ahb.drive_delay);
+          master_released = 1'b0;
+        end
+      join_none
+    end else begin
+      if (release_phase > 0.0) #(release_phase);
+      hresetn = 1'b1;
+      if (release_phase == 0.0) #(u_ahb.drive_delay);
+    end
+
+    // The edges before the address phase carry IDLE, selected in half the cases
+    idle_selected = chance(50);
+    wait (master_hresetn);
+    if (address_edge == 1) begin
+      u_ahb.pipeline(writes.size(), writes, addrs, sizes, wdatas, rdatas, resps, 1'b1);
+    end else begin
+      u_ahb.ahb_hsel = idle_selected;
+      repeat (address_edge - 2) @(posedge hclk);
+      u_ahb.pipeline(writes.size(), writes, addrs, sizes, wdatas, rdatas, resps);
+    end
+    if (kind == WINDOW_CORE_RESET) begin
+      core_rst_n = 1'b1;
+      after_core_reset();
+    end
+
+    // Each transfer served or refused with ERROR, in order
+    pace = previous;
+    write_resp = -1;
+    foreach (resps[i]) begin
+      what = $sformatf("%s of %s with size %0d", writes[i] ? "write" : "read", register_name(addrs[i]), sizes[i]);
+      if (writes[i] && sizes[i] == 3'd2) write_resp = resps[i];
+      if (i == 0 && resps[i] == OKAY) window_served[kind]++;
+      if (i == 0 && resps[i] == ERROR) window_refused[kind]++;
+      if (resps[i] != OKAY && resps[i] != ERROR) begin
+        fail($sformatf("%s: %s ended with status %0d", where, what, resps[i]));
+      end else if ((sizes[i] != 3'd2 || kind == WINDOW_CORE_RESET) && resps[i] != ERROR) begin
+        fail($sformatf("%s: %s answered OKAY, expected ERROR", where, what));
+      end else if (resps[i] == OKAY && writes[i]) begin
+        pace = wdatas[i];
+      end else if (resps[i] == OKAY) begin
+        expected = (addrs[i] == REG_ID) ? ID_VALUE : {16'h0, pace[15:0]};
+        if (rdatas[i] !== expected) begin
+          fail($sformatf("%s: %s answered OKAY with %h, expected %h%s", where, what, rdatas[i], expected,
+                         (rdatas[i] === previous) ? ", the value read before the reset" : ""));
+        end
+      end
+    end
+
+    // A core reset clears PACE whatever the window did
+    if (kind == WINDOW_CORE_RESET) pace = 0;
+    reg_read(REG_PACE, data);
+    if (data[15:0] !== pace[15:0]) begin
+      if (write_resp == OKAY && data[15:0] === previous[15:0]) begin
+        fail($sformatf("%s: write of PACE answered OKAY without effect, PACE reads %h, written %h", where, data, value));
+      end else if (write_resp == ERROR && data[15:0] === value[15:0]) begin
+        fail($sformatf("%s: write of PACE answered ERROR and took effect", where));
+      end else begin
+        fail($sformatf("%s: PACE reads %h after the window, expected %h", where, data, pace));
+      end
+    end
+    window_pace = data;
+  endtask
+
+  // Every window case with hresetn rising on an hclk edge, at a random
+  // phase, 50 ps before edge 1 and 10 ps after it
+  task automatic test_fabric_release();
+    reg_write(REG_PACE, 32'(urange(1, 65535)));
+    reg_read(REG_PACE, window_pace);
+    for (int address_edge = 1; address_edge <= 3; address_edge++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        fabric_window_case(kind, 0.0, 1'b0, address_edge);
+        fabric_window_case(kind, urange(50, 2400) * 0.001, 1'b0, address_edge);
+        fabric_window_case(kind, period_h_ns - 0.05, 1'b0, address_edge);
+        fabric_window_case(kind, 0.0, 1'b1, address_edge);
+      end
+    end
+    foreach (window_names[kind]) begin
+      note($sformatf("fabric release, %s: first transfer served %0d times, answered ERROR %0d times", window_names[kind],
+                     window_served[kind], window_refused[kind]));
+    end
+
+    // The requests offered at power-on are taken once the engine opens
+    media_fast();
+    open_engine(random_base(), 9, urange(0, 32'hFFFF_FFFF), 16'h0);
+  endtask
+
+  // Outputs of the AHB slave while hresetn is low, checked at its fall,
+  // at every hclk edge and at every change of either output
+  bit    reset_watch;
+  bit    reset_reported;
+  string reset_situation;
+  int    reset_pulses;
+
+  function automatic void check_reset_outputs();
+    if (!reset_reported && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("fabric reset %s: ahb_hreadyout %b and ahb_hresp %b while hresetn is low, expected 1 and 0",
+                     reset_situation, ahb_hreadyout, ahb_hresp));
+      reset_reported = 1'b1;
+    end
+  endfunction
+
+  always @(ahb_hreadyout or ahb_hresp or hclk) begin
+    if (reset_watch && !hresetn) check_reset_outputs();
+  end
+
+  task automatic fabric_reset_pulse(string situation);
+    reset_situation = situation;
+    reset_reported = 1'b0;
+    hresetn = 1'b0;
+    #(0.001);
+    check_reset_outputs();
+    reset_watch = 1'b1;
+    #(reset_ns - 0.001);
+    check_reset_outputs();
+    reset_watch = 1'b0;
+    hresetn = 1'b1;
+    reset_pulses++;
+  endtask
+
+  // A fabric reset in a transfer: for a word, in the wait state that
+  // follows a given number of data phase edges; for another size, in the
+  // first cycle of its ERROR response
+  task automatic fabric_reset_in_transfer(bit write, logic [2:0] size, int data_edges, string situation);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    int resp;
+    bit asserted;
+    reg_read(REG_PACE, previous);
+    do value = 32'(urange(1, 65535)); while (value == previous);
+    asserted = 1'b0;
+    fork
+      reg_access_size(write, REG_PACE, size, value, rdata, resp);
+      begin
+        do @(posedge hclk); while (!(ahb_hsel && ahb_htrans[1] && ahb_hready));
+        if (size == 3'd2) repeat (data_edges) @(posedge hclk);
+        else wait (ahb_hresp === 1'b1);
+        #(urange(50, 2000) * 0.001);
+        if (ahb_hreadyout === 1'b0 && ahb_hresp === (size != 3'd2)) begin
+          asserted = 1'b1;
+          fabric_reset_pulse(situation);
+        end
+      end
+    join
+    if (!asserted) fail($sformatf("fabric reset %s: the cycle had passed before the reset", situation));
+    if (resp != 2) fail($sformatf("fabric reset %s: the transfer answered %0d, expected to be abandoned", situation, resp));
+    reg_read(REG_PACE, rdata);
+    if (rdata[15:0] !== previous[15:0] && !(write && size == 3'd2 && rdata[15:0] === value[15:0])) begin
+      fail($sformatf("fabric reset %s: PACE %h after the reset, was %h, written %h", situation, rdata, previous, value));
+    end
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] pace;
+    media_fast();
+    pace = 32'(urange(1, 65535));
+    open_engine(random_base(), 9, urange(0, 32'hFFFF_FFFF), 16'(pace));
+
+    // In normal operation with no transfer to the slave, the master idle
+    // with and without HSEL
+    for (int i = 0; i < 6; i++) begin
+      hcycles(urange(1, 4));
+      #(urange(50, 2450) * 0.001);
+      fabric_reset_pulse("with no transfer");
+      reg_expect(REG_PACE, pace, 32'hFFFF, "PACE after a fabric reset");
+    end
+
+    // In a wait state of a write and of a read, at the first and second data phase edge
+    for (int i = 0; i < 4; i++) begin
+      fabric_reset_in_transfer(i[0], 3'd2, i / 2, $sformatf("in a wait state of a %s", i[0] ? "write" : "read"));
+    end
+
+    // In the first cycle of an ERROR response
+    for (int i = 0; i < 2; i++) begin
+      fabric_reset_in_transfer(i[0], 3'(urange(0, 1)), 0, $sformatf("in the first cycle of an ERROR response to a %s",
+                                                                    i[0] ? "write" : "read"));
+    end
+    note($sformatf("fabric reset: %0d resets with HREADYOUT and HRESP checked throughout", reset_pulses));
+  endtask
+
+  // ==================================================================
   // Rate switching
   // ==================================================================
 
@@ -2844,6 +3131,7 @@ module lre_tb;
     codes_init();
     codes_self_test();
     rate_sel = 1'b0;
+    u_ahb.shared_bus = name == "fabric_release" || name == "fabric_reset";
 
     // Free-running clocks with random phases
     fork
@@ -2892,6 +3180,8 @@ module lre_tb;
       "resets":         test_resets();
       "rate_switch":    test_rate_switch();
       "wrap":           test_wrap();
+      "fabric_release": test_fabric_release();
+      "fabric_reset":   test_fabric_reset();
       default:          fail($sformatf("unknown test %s", name));
     endcase
 

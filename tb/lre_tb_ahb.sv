@@ -49,8 +49,39 @@ module lre_tb_ahb
   logic [31:0] answer_rdata;
   int          answer_resp;
 
-  // A single slave, so the bus ready is its own
-  assign ahb_hready = ahb_hreadyout;
+  // On a bus of its own the slave's ready is the bus ready. Behind an
+  // interconnect the bus ready is high while no data phase is
+  // outstanding, and otherwise is the ready of the slave that owns it.
+  bit   shared_bus;
+  logic data_phase_selected;
+  logic data_phase_transfer;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_phase_selected <= 1'b0;
+      data_phase_transfer <= 1'b0;
+    end else if (ahb_hready) begin
+      data_phase_selected <= ahb_hsel;
+      data_phase_transfer <= ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  assign ahb_hready = shared_bus ? (!data_phase_selected || ahb_hreadyout) : ahb_hreadyout;
+
+  // An IDLE transfer gets a zero wait state OKAY response
+  always @(posedge hclk) begin
+    if (shared_bus && hresetn && data_phase_selected && !data_phase_transfer
+        && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("IDLE data phase answered with HREADYOUT %b and HRESP %b", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  // The master is reset with the fabric, so no address phase is driven
+  // while hresetn is low
+  always @(negedge hresetn) begin
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+  end
 
   initial begin
     ahb_hsel = 1'b0;
@@ -92,10 +123,12 @@ module lre_tb_ahb
     ahb_hmastlock = 1'b0;
   endfunction
 
-  // Pipelined transfers, the address of one in the data phase of the one before
+  // Pipelined transfers, the address of one in the data phase of the one
+  // before. With at_once the first address phase is driven at the call,
+  // not after the next edge.
   task automatic pipeline(input int count, input bit write [], input logic [11:0] addr [],
                           input logic [2:0] size [], input logic [31:0] wdata [],
-                          output logic [31:0] rdata [], output int resp []);
+                          output logic [31:0] rdata [], output int resp [], input bit at_once = 1'b0);
     int address_index;
     int data_index;
     int waits;
@@ -107,13 +140,20 @@ module lre_tb_ahb
     rdata = new[count];
     resp = new[count];
     foreach (resp[i]) resp[i] = RESP_ABORTED;
-    @(posedge hclk);
-    #(drive_delay);
+    if (!at_once) begin
+      @(posedge hclk);
+      #(drive_delay);
+    end
     address_index = 0;
     data_index = -1;
     error_first = 1'b0;
     waits = 0;
     last_waits = 0;
+    if (!hresetn) begin
+      drive_idle();
+      ahb_hsel = 1'b0;
+      return;
+    end
     drive_address(write[0], addr[0], size[0]);
     while (address_index >= 0 || data_index >= 0) begin
       @(posedge hclk);
@@ -165,7 +205,11 @@ module lre_tb_ahb
       data_index = address_index;
       if (data_index >= 0) ahb_hwdata = wdata[data_index];
       else ahb_hwdata = 32'(rand64());
-      if (address_index >= 0 && address_index + 1 < count) begin
+      if (!hresetn) begin
+        drive_idle();
+        ahb_hsel = 1'b0;
+        address_index = -1;
+      end else if (address_index >= 0 && address_index + 1 < count) begin
         address_index++;
         drive_address(write[address_index], addr[address_index], size[address_index]);
       end else begin

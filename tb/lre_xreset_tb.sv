@@ -119,6 +119,30 @@ module lre_xreset_tb;
     end
   end
 
+  // The AHB slave holds HREADYOUT high and HRESP OKAY while hresetn is
+  // low, from the first sample after its fall. The power-on resets start
+  // low with no fall for the asynchronous resets to act on, so they are
+  // not judged.
+  bit hresetn_fell      = 1'b0;
+  bit hresetn_low_seen  = 1'b0;
+  bit reset_reported    = 1'b0;
+  int reset_misses      = 0;
+
+  always @(negedge hresetn) hresetn_fell = 1'b1;
+
+  always #0.1 begin
+    if (!hresetn && hresetn_fell && hresetn_low_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      if (!reset_reported) begin
+        $display("XRESET hresetn low: ahb_hreadyout %b and ahb_hresp %b at %0.1f ns", ahb_hreadyout, ahb_hresp,
+                 $realtime);
+      end
+      reset_reported = 1'b1;
+      reset_misses++;
+    end
+    if (hresetn) reset_reported = 1'b0;
+    hresetn_low_seen = !hresetn;
+  end
+
   // Checks from SETTLE_NS after a release for WINDOW_NS
   task automatic check_after(string name);
     phase = name;
@@ -183,6 +207,8 @@ module lre_xreset_tb;
 
     if (failures > 0) begin
       $error("XRESET FAIL: a control output was unknown in %0d samples", failures);
+    end else if (reset_misses > 0) begin
+      $error("XRESET FAIL: HREADYOUT not high or HRESP not OKAY in %0d samples with hresetn low", reset_misses);
     end else begin
       $display("XRESET PASS");
     end
