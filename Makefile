@@ -19,6 +19,7 @@ include scripts/eco_checks.mk
 include scripts/respin_checks.mk
 include scripts/handoff_compare.mk
 include tb/eco_bench.mk
+include tb/fabric_release.mk
 
 .PHONY: all ci test bench clock-mux-bench model-test early signoff check-route check-route-case eqcheck-routed
 .PHONY: signoff-lre signoff-eco1
@@ -29,10 +30,10 @@ all: test
 # Tests that need only the sources
 # ==================================================================
 
-# Sign-off's own bench run: lock, design description, every run,
-# coverage and mutants
-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff_bench
+# Sign-off's own bench run on the block's current RTL: lock, design
+# description, every run, coverage and mutants
+bench: eco-rtl
+	$(SIGNOFF) run $(RESPIN_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff_bench
 
 # Clock mux on its own, at 0.1 ps resolution
 CLOCK_MUX_FILES := $(wildcard tb/cells/*.sv) rtl/lre_sync.sv rtl/lre_reset_sync.sv rtl/lre_clk_gate.sv rtl/lre_clk_or.sv \
@@ -59,8 +60,13 @@ clock-mux-bench:
 model-test:
 	python3 -m unittest discover -s model
 
-test: model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed \
-      eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants walker-age-respin
+# Tests that need only the sources, on the block's current RTL (the
+# copy with every patch of eco/). The tests of the frozen RTL alone
+# belong to releases 1.0.1 and 1.1 and run at their commits.
+CI_SOURCES := model-test clock-mux-bench bench walker-property-eco walker-property-case-eco walker-age-eco \
+              eco-mutants walker-age-respin fabric-release fabric-release-case
+
+test: $(CI_SOURCES)
 
 # Checks of the routed netlist and database beside those of checks.mk
 checks: check-rate-switch check-arcs
@@ -94,11 +100,9 @@ eqcheck-routed: $(PNR_DIR)/final.v
 # the respin's synthesis, layout and checks. Every step keeps its own
 # thread count, so the layout is byte for byte the one of a serial build.
 # The layout waits for synthesis, since its stages hash the netlist
-# without depending on it. The layouts of releases 1.0.1 and 1.1 are
-# rebuilt and checked by make signoff.
+# without depending on it. Run r09's layout, the start of the
+# respin's [frozen] table, is rebuilt by make signoff.
 CI_JOBS    ?= 6
-CI_SOURCES := model-test clock-mux-bench bench walker-property walker-property-case walker-age walker-age-fixed \
-              eco-bench eco-bench-case walker-property-eco walker-age-eco eco-mutants walker-age-respin
 CI_RESPIN  := respin-placed-check respin-layout-check respin-pins-kept respin-pins-kept-case respin-check-route \
               check-route-case respin-eqcheck-routed
 
@@ -134,38 +138,56 @@ RELEASE ?=
 RECORD  ?=
 SIGNOFF_FLAGS := $(if $(filter-out 0,$(RELEASE)),--release) $(if $(filter-out 0,$(RECORD)),--record)
 
-# Builds of the three layouts, in this order, since the ECO starts from
-# r09's routed database and the respin is held to r09's abstract
-R09_BUILD    := synth final $(PNR_DIR)/final.gds
-ECO_BUILD    := eco-rtl eco-synth eco-logic eco-final eco-gds
-RESPIN_BUILD := respin-gds
+# Layouts: the respin, which the command signs off, and the frozen
+# design's (run r09), whose routed DEF is the start of [frozen] and the
+# source of the respin's pin list. The two share no folder, so they are
+# built side by side, each with its own thread count.
+R09_BUILD     := synth final $(PNR_DIR)/final.gds
+RESPIN_BUILD  := respin-gds
+SIGNOFF_JOBS  ?= 10
 
-# Checks that CI ran on r09 and the ECO while they were the landing's
-# layouts
-R09_CHECKS := eqcheck util util_routed check-route eqcheck-routed early
-ECO_CHECKS := eco-edits-case eco-check-route eco-eqcheck-routed
+# Own checks and proofs of the respin beside the command
+SIGNOFF_CHECKS := respin-checks respin-eqcheck-routed eco-eqcheck
 
-# Every result from the sources to GDS: the frozen design's layout
-# (release 1.0.1, run r09), the walker ECO on its routed database
-# (release 1.1, run r10), and the respin (release 1.2), which the
-# command signs off. The project's own checks and proofs of the respin
-# follow, then those of r09 and the ECO, whatever the command's verdict.
-# A failed step leaves a mark that fails the target at its end. The
-# command stands on a line without a make call, so that make -n prints
-# it and does not start it.
+# Every result from the sources to GDS, the command on the respin, and
+# the project's own checks and proofs of it, whatever the command's
+# verdict. A failed step leaves a mark that fails the target at its
+# end. The command stands on a line without a make call, so that make
+# -n prints it and does not start it.
 SIGNOFF_FAILED = $(BUILD)/signoff/$(1).failed
 
-signoff: $(R09_BUILD) $(ECO_BUILD) $(RESPIN_BUILD)
-	@mkdir -p $(BUILD)/signoff && rm -f $(call SIGNOFF_FAILED,lre_respin)
-	$(SIGNOFF) run $(RESPIN_CONFIG) --out $(BUILD)/signoff/lre_respin -j 4 $(SIGNOFF_FLAGS) \
-	  || touch $(call SIGNOFF_FAILED,lre_respin)
-	$(MAKE) -k respin-checks respin-eqcheck-routed eco-eqcheck || touch $(call SIGNOFF_FAILED,lre_respin)
-	$(MAKE) -k $(R09_CHECKS) $(ECO_CHECKS) || touch $(call SIGNOFF_FAILED,lre_respin)
-	@test ! -f $(call SIGNOFF_FAILED,lre_respin) || { echo "make signoff: FAIL"; exit 1; }
+.PHONY: signoff-layouts signoff-r09 signoff-command signoff-checks
 
-# Sign-off of the earlier releases on their own layouts, each with its
-# own checks and proofs
+signoff:
+	@mkdir -p $(BUILD)/signoff && rm -f $(call SIGNOFF_FAILED,lre_respin) $(call SIGNOFF_FAILED,checks)
+	$(MAKE) signoff-layouts
+	$(MAKE) -j 2 signoff-command signoff-checks
+	@test ! -f $(call SIGNOFF_FAILED,lre_respin) || echo "make signoff: the command did not pass"
+	@test ! -f $(call SIGNOFF_FAILED,checks) || echo "make signoff: an own check or proof failed"
+	@test ! -f $(call SIGNOFF_FAILED,lre_respin) -a ! -f $(call SIGNOFF_FAILED,checks) \
+	  || { echo "make signoff: FAIL"; exit 1; }
+	@echo "make signoff: PASS"
+
+signoff-layouts:
+	$(MAKE) eco-rtl
+	$(MAKE) -j 2 signoff-r09 $(RESPIN_BUILD)
+
+signoff-r09:
+	$(MAKE) $(R09_BUILD)
+
+signoff-command:
+	$(SIGNOFF) run $(RESPIN_CONFIG) --out $(BUILD)/signoff/lre_respin -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  || touch $(call SIGNOFF_FAILED,lre_respin)
+
+signoff-checks:
+	$(MAKE) -k $(SIGNOFF_CHECKS) || touch $(call SIGNOFF_FAILED,checks)
+
+# Sign-off of releases 1.0.1 and 1.1 on their own layouts, each with
+# its own checks and proofs. Their RTL keeps the AHB slave's earlier
+# reset behaviour, which the testbench now fails, so these targets and
+# the ECO's layout chain run at commit c64cd3f.
 ECO_CONFIG := signoff/lre_eco1.toml
+ECO_BUILD  := eco-rtl eco-synth eco-logic eco-final eco-gds
 
 signoff-lre: $(R09_BUILD)
 	@mkdir -p $(BUILD)/signoff && rm -f $(call SIGNOFF_FAILED,lre)

@@ -86,6 +86,60 @@ respin-eqcheck-routed:
 	  EQ_DIR=$(RESPIN_CHECKS_DIR)/eqcheck_routed
 
 # ==================================================================
+# AHB slave around the fabric reset on a routed netlist
+# ==================================================================
+
+# The two runs of tb/fabric_release.mk are extra benches, which
+# sign-off's netlist check does not run, so they run here on the
+# routed netlist with the cell models of check-xreset. The case runs
+# them on r09's routed netlist, whose slave has the earlier reset
+# behaviour, and passes only if each run fails with its own message.
+NETLIST_FABRIC_DIR  ?= $(CHECKS)/netlist_fabric
+NETLIST_FABRIC_CASE ?= $(PNR_DIR)/final.v
+
+# $(call netlist_fabric,NETLIST,DIR): runs both tests and sets failed to
+# the tests that ended in BENCH FAIL with their expected message when
+# $(3) is miss, else in BENCH PASS; status 2 is a run without a verdict
+netlist_fabric = mkdir -p $(2); \
+  printf '%s\n' $(NETLIST_MODELS) $(1) $(CHECK_BENCH) > $(2)/files.f; \
+  status=0; \
+  for test in $(FABRIC_RELEASE_TESTS); do \
+    plusargs=$$(grep -m 1 "^+test=$$test +seed=[0-9]*$$" tb/runs.txt); \
+    [ -n "$$plusargs" ] || { echo "netlist fabric: no run $$test in tb/runs.txt"; exit 2; }; \
+    log=$(2)/$$test.log; start=$$(date +%s); \
+    $(call CHECK_SIM,$(2)/files.f,lre_tb,$$plusargs $(FABRIC_RELEASE_PERIOD)) > $$log 2>&1; rc=$$?; \
+    seconds=$$(( $$(date +%s) - start )); \
+    if [ "$(3)" = miss ]; then \
+      if grep -qx 'BENCH FAIL' $$log && grep -E -q "$$(eval echo \"\$$FABRIC_MISS_$$test\")" $$log; then \
+        grep -m 1 '^ERROR' $$log; echo "$$test: fails on $(1) as expected"; \
+      elif grep -qx 'BENCH PASS' $$log; then \
+        echo "$$test: passes on $(1), expected to fail"; status=1; \
+      else \
+        tail -3 $$log; echo "$$test: no verdict or another failure (exit $$rc), see $$log"; status=2; \
+      fi; \
+    elif [ $$rc -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+      echo "$$test: PASS on $(1) in $$seconds s"; \
+    elif grep -qx 'BENCH FAIL' $$log; then \
+      grep -m 3 '^ERROR' $$log; echo "$$test: FAIL on $(1), see $$log"; [ $$status -eq 2 ] || status=1; \
+    else \
+      tail -3 $$log; echo "$$test: no verdict (exit $$rc), see $$log"; status=2; \
+    fi; \
+  done
+
+export FABRIC_MISS_fabric_release = $(FABRIC_RELEASE_MISS_fabric_release)
+export FABRIC_MISS_fabric_reset   = $(FABRIC_RELEASE_MISS_fabric_reset)
+
+.PHONY: netlist-fabric-release netlist-fabric-release-case
+
+netlist-fabric-release: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
+	@test -s $(NETLIST_BENCH_NETLIST) || { echo "netlist fabric: no netlist $(NETLIST_BENCH_NETLIST)"; exit 2; }
+	@$(call netlist_fabric,$(NETLIST_BENCH_NETLIST),$(NETLIST_FABRIC_DIR),pass); exit $$status
+
+netlist-fabric-release-case: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
+	@test -s $(NETLIST_FABRIC_CASE) || { echo "netlist fabric case: no netlist $(NETLIST_FABRIC_CASE)"; exit 2; }
+	@$(call netlist_fabric,$(NETLIST_FABRIC_CASE),$(NETLIST_FABRIC_DIR)/case,miss); exit $$status
+
+# ==================================================================
 # Own checks of the respin's layout
 # ==================================================================
 
@@ -106,7 +160,8 @@ respin-checks:
 	$(MAKE) -k respin-layout-check respin-layout-check-case respin-pins-check respin-pins-check-case \
 	  respin-pins-kept respin-pins-kept-case || status=1; \
 	$(MAKE) -k checks check-rate-switch check-arcs netlist-wrap netlist-wrap-case netlist-walker-age \
-	  netlist-limit-candidate netlist-limit-candidate-case $(RESPIN_CHECK_SETTINGS) \
+	  netlist-limit-candidate netlist-limit-candidate-case netlist-fabric-release netlist-fabric-release-case \
+	  $(RESPIN_CHECK_SETTINGS) \
 	  NETLIST_AGE_EXPECT=pass NETLIST_LIMIT_CASE=$(RESPIN_LIMIT_CASE) || status=1; \
 	$(MAKE) handoff handoff-check $(RESPIN_CHECK_SETTINGS) HANDOFF_DIR=$(RESPIN_HANDOFF_DIR) || status=1; \
 	$(MAKE) handoff || status=1; \

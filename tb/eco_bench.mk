@@ -5,7 +5,7 @@
 BUILD  ?= build
 PYTHON ?= python3
 
-.PHONY: eco-bench eco-bench-case walker-property-eco walker-age-eco
+.PHONY: eco-bench eco-bench-case walker-property-eco walker-property-case-eco walker-age-eco
 
 ECO_CONFIG_NAME := lre_eco1
 ECO_CONFIG      := signoff/$(ECO_CONFIG_NAME).toml
@@ -129,6 +129,17 @@ WALKER_PROPERTY_ECO_DIR ?= $(BUILD)/walker_property_eco
 walker-property-eco: $(ECO_DESIGN)
 	@$(call ECO_BENCH_CHECK_LIST,walker property eco)
 	@$(MAKE) --no-print-directory walker-property WALKER_RTL='$(ECO_BENCH_RTL)' WALKER_PROPERTY_DIR=$(WALKER_PROPERTY_ECO_DIR)
+
+# The property's bad case on the patched RTL. No patch touches the
+# intake, so the copy's intake is read from rtl/, where the case swaps
+# in its faulty copy.
+walker-property-case-eco: $(ECO_DESIGN)
+	@$(call ECO_BENCH_CHECK_LIST,walker property case eco)
+	@cmp -s rtl/lre_intake.sv $(ECO_RTL_DIR)/lre_intake.sv \
+	  || { echo "walker property case eco: a patch changes the intake"; exit 2; }
+	@$(MAKE) --no-print-directory walker-property-case \
+	  WALKER_RTL='$(patsubst $(ECO_RTL_DIR)/lre_intake.sv,rtl/lre_intake.sv,$(ECO_BENCH_RTL))' \
+	  WALKER_PROPERTY_DIR=$(WALKER_PROPERTY_ECO_DIR)
 
 # The patched walker must pass the probe whatever signoff/pending says,
 # and no row of its configuration may stand for the probe or for the
