@@ -177,3 +177,22 @@ taken through the whole flow in release 1.2 (run r11).
        routed netlists of r10 and r11, with its limit-candidate case met
        at a set step (``make netlist-walker-age netlist-limit-candidate``);
        mutants of the new lines (``make eco-mutants``)
+   * - R22
+     - On a bus whose ``HREADY`` is high while no data phase is pending, a
+       transfer whose address phase came at the second ``hclk`` edge after
+       ``hresetn`` rose was dropped by the slave, still held in reset by
+       its synchronizer, and its data phase ended OKAY with no effect. A
+       read returned the last value read before the reset.
+       ``ahb_hreadyout`` was low in reset, against AMBA 3 AHB-Lite
+       Protocol Specification, section 7.1.2.
+     - serious
+     - A transfer taken before the synchronizer releases holds the slave
+       out of reset for two ``hclk`` edges, and ``ahb_hreadyout`` is high
+       and ``ahb_hresp`` low while the slave is held in reset (8.4). The
+       change is the second patch in ``eco/``.
+     - ``fabric_release`` and ``fabric_reset`` on the patched RTL and its
+       routed netlist, and on release 1.2's RTL and r09's netlist, where
+       they fail (``make fabric-release fabric-release-case
+       netlist-fabric-release netlist-fabric-release-case``); the port
+       check of ``ahb_hreadyout`` in every run; the four-state reset check
+       on the routed netlist

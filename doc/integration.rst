@@ -115,13 +115,11 @@ A rate switch stops the core clock for several cycles. Firmware or the
 thermal controller drains the engine first: no foreground request is
 offered, every read has returned and ``STATUS.WALK_EMPTY`` is set, or the
 walk is stopped with ``PACE`` = 0. It then changes ``rate_sel``, which may
-be driven from any clock domain. The clock stops for a few cycles and
-returns within about 9 ns, or about 16 ns when ``rate_sel`` reverses
-during the hand-over, which is safe: the hand-over completes and the
-token returns. The clock mux testbench measured at most 10.6 ns, and no
-phase of the core clock shorter than 416.6 ps, on the RTL and on the
-routed netlist. The engine may be offered traffic again once the new
-clock runs.
+be driven from any clock domain. The clock stops and returns within the
+bounds of section 8.2 of the specification, which also gives its
+shortest phase. A reversal of ``rate_sel`` during the hand-over is safe,
+since the hand-over completes and the token returns. The engine may be
+offered traffic again once the new clock runs.
 
 3 Port timing
 =============
@@ -145,11 +143,13 @@ each way.
 4 Resets and start-up
 =====================
 
-Each reset is low active, may be asserted at any time and must be held
-low for at least 40 ns with the clocks of its domain running.
-``clk_rst_n`` is released only once both PLLs run. The register port
-answers with ERROR while the core is in reset and for up to four ``hclk``
-cycles after the core's reset synchronizer releases.
+Each reset is low active and may be asserted at any time. ``clk_rst_n``
+is released only once both PLLs run. The host and media neighbours must
+be reset with ``core_rst_n``, and the AHB masters and interconnect with
+``hresetn``. Section 8.4 of the specification gives each reset's minimum
+length and effect, which rest on that wiring, and the ERROR responses of
+the register port around the core reset. A master may start a transfer
+to the engine in the first ``hclk`` cycle after ``hresetn`` rises.
 
 After the core reset the engine is closed. Firmware writes ``LOG_BASE``,
 ``LOG_SIZE`` and ``LOG_HEAD``, then writes 1 to ``CTRL.START``. The engine

@@ -39,7 +39,8 @@ Port                Dir  Width  Function
 ``fg_req_ready``    out  1      the engine takes the request at this edge if valid is high
 ``fg_req_write``    in   1      1 write, 0 read
 ``fg_req_addr``     in   34     line address
-``fg_req_tag``      in   8      host tag, returned with read data
+``fg_req_tag``      in   8      host tag, returned with read data, unique among the host's
+                                outstanding reads
 ``fg_req_data``     in   256    write data, ignored for a read
 ``fg_req_ecc``      in   32     write ECC, four SEC-DED check bytes
 ==================  ===  =====  ==============================================================
@@ -102,6 +103,12 @@ Every access is a single 32-bit word. The slave does not read
 ``ahb_htrans[0]``, so a burst is served as a run of single transfers and
 every protection and lock type is served alike.
 
+While ``hresetn`` is low the slave behaves as the AMBA 3 AHB-Lite Protocol
+Specification, section 7.1.2, requires, and it takes every address phase
+from the first ``hclk`` edge after ``hresetn`` rises. Section 8.4 of the
+specification gives the slave's reset and release, and section 9 gives the
+response to other transfer sizes and the behaviour of ``ahb_irq``.
+
 1.7 Scan (east edge)
 --------------------
 
@@ -119,8 +126,9 @@ Port               Dir  Width  Function
 
 Every valid/ready port moves one beat at an edge where valid and ready are
 both high. A valid output, once high, stays high with its payload held
-until the transfer. A ready output may fall without a transfer. Each port
-can move a beat in every cycle.
+until the transfer. The neighbours' valid signals follow the same rule. A
+ready output may fall without a transfer. Each port can move a beat in
+every cycle.
 
 Without contention, a host request taken at edge 0 has its first media
 command taken at edge 7 when ``mem_cmd_ready`` is high from edge 6. For a
@@ -145,7 +153,7 @@ Offset   Name                  Access  Reset         Function
 0x000    ``ID``                RO      0x4C524501    identification
 0x004    ``CTRL``              W       0             bit 0 ``START``: writing 1 while closed starts the
                                                      recovery walk; reads 0
-0x008    ``STATUS``            RO      0             bit 0 ``OPEN``, bit 1 ``RECOVERING``, bit 2
+0x008    ``STATUS``            RO      0x4           bit 0 ``OPEN``, bit 1 ``RECOVERING``, bit 2
                                                      ``WALK_EMPTY`` (head equals tail), bit 3
                                                      ``CONFLICT_WAITING`` (any request waits), bit 4
                                                      ``CHECKPOINT_FOUND``
@@ -158,7 +166,8 @@ Offset   Name                  Access  Reset         Function
 0x020    ``HEAD``              RO      0             oldest record not retired
 0x024    ``TAIL``              RO      0             next sequence number to allocate
 0x028    ``SAVED_HEAD``        RO      0             head held by the last accepted checkpoint
-0x02C    ``CRC_ERRORS``        RO, W0  0             records written home poisoned, saturating
+0x02C    ``CRC_ERRORS``        RO, W0  0             records that failed a check in normal operation,
+                                                     saturating
 0x030    ``CRC_ERR_ADDR_LO``   RO      0             bits 31:0 of the last such record's home line
 0x034    ``CRC_ERR_ADDR_HI``   RO      0             bits 1:0 hold bits 33:32
 0x038    ``CRC_ERR_SEQ``       RO      0             the last such record's sequence number
@@ -166,13 +175,15 @@ Offset   Name                  Access  Reset         Function
 0x040    ``ECC_POISONED``      RO, W0  0             words written home under the poison code,
                                                      saturating
 0x044    ``IRQ_STATUS``        W1C     0             bit 0 CRC error, bit 1 recovery done, bit 2 poison
+                                                     (a word written home under the poison code)
 0x048    ``IRQ_ENABLE``        RW      0             bits 2:0 enable the status bits onto ``ahb_irq``
 0x04C    ``RECOVERY_END``      RO      0             number of the record that ended the last recovery
 =======  ====================  ======  ============  ==================================================
 
 An access takes effect in the core once, in the order of the AHB
 transfers. A read returns the value in the core when the handshake reaches
-it.
+it. A record's counts and its error record change before its home write
+is offered to the media port.
 
 4 Collisions and their outcomes
 ===============================
@@ -238,11 +249,12 @@ must accept either order.
        the walker runs at full speed until it is empty.
    * - A CRC or marker mismatch in normal operation
      - The home line is written with the poison code on every word, the entry
-       is cleared, ``CRC_ERRORS`` counts, the line and number are recorded and
-       the interrupt is raised. The walk goes on.
+       is cleared, ``CRC_ERRORS`` counts, and the line and number are
+       recorded. ``ECC_POISONED`` counts the four words, and ``IRQ_STATUS``
+       bits 0 and 2 are set. The walk goes on.
    * - An uncorrectable word on a walker return
      - The word is written home with the poison code, ``ECC_POISONED`` counts
-       and the interrupt is raised.
+       it and ``IRQ_STATUS`` bit 2 is set.
    * - AHB access while the core is in reset
      - ERROR response, no effect.
    * - AHB access during a rate switch

@@ -83,9 +83,9 @@ The log is a circular region of ``LOG_SIZE`` records, a power of two from
 512 to 2^20, starting at line address ``LOG_BASE``. Record ``s`` takes two
 lines: the header at ``LOG_BASE + 2*(s mod LOG_SIZE)`` and the data beat
 at the next line. The line after the log, ``LOG_BASE + 2*LOG_SIZE``, holds
-the checkpoint. Sequence numbers are 32 bits and are compared modulo 2^32,
-so ``a`` is older than ``b`` when ``b - a``, taken as a signed 32-bit
-value, is positive.
+the checkpoint and lies below 2^34. Sequence numbers are 32 bits and are
+compared modulo 2^32, so ``a`` is older than ``b`` when ``b - a``, taken
+as a signed 32-bit value, is positive.
 
 Every number that the open engine holds lies between the saved head and
 the saved head plus ``LOG_SIZE``. The tail never passes that bound
@@ -301,6 +301,9 @@ would exceed the walk queue's 512 unreplayed records or the log's
 conflict queue, and while the egress or return buffers lack room. Reads
 wait too in all these cases, because the port has one ready signal.
 
+Host requests address lines outside the log region and its checkpoint
+line.
+
 4.2 Host write
 --------------
 
@@ -393,7 +396,8 @@ descriptor is lost.
   checkpoint rule when it lies between the record's number and the tail,
   which covers every number that can supersede the record and can only
   delay a checkpoint. *Current*: the walker reads the header and data
-  lines with media tags ``{1'b1, slot, beat}``.
+  lines with media tags ``{1'b1, slot, beat}``, beat 0 for the header line
+  and 1 for the data line.
 
 Each returned line is corrected (section 2.1) as it arrives and is stored
 in the line buffer. The replay datapath then takes records in log order.
@@ -402,8 +406,9 @@ the descriptor, and the CRC over the corrected fields and data. When all
 match, it writes the home line with fresh ECC on every correctable word
 and the poison code on every uncorrectable word, with the corrected data.
 When any check fails, it writes the home line with the corrected data and
-the poison code on all four words, records the line and sequence number,
-counts the error and raises its interrupt. The walk goes on in both cases.
+the poison code on all four words, and the error is counted and recorded
+as section 4 of the interface specification gives. The walk goes on in
+both cases.
 
 Once the media port has accepted the home write, the walker issues a
 replay clear, and the record retires when the clear has been decided in
@@ -426,11 +431,15 @@ between the retire point and the newest record taken.
 6.1 Closed state
 ----------------
 
-After the core reset the engine is *closed*: ``fg_req_ready`` is low, the
-walker is idle and the configuration registers can be written. Writing 1
-to ``CTRL.START`` begins a recovery walk, and the foreground opens when it
-ends. This is also how a fresh log is started, since a walk over an empty
-or cleared log ends at its first record.
+After the core reset the engine is *closed*: ``fg_req_ready`` is low and
+the walker is idle. Writing 1 to ``CTRL.START`` begins a recovery walk,
+and the foreground opens when it ends. This is also how a fresh log is
+started, since a walk over an empty or cleared log ends at its first
+record.
+
+Writes to ``LOG_BASE``, ``LOG_SIZE``, ``LOG_HEAD`` and ``CTRL.START`` act
+only while the engine is closed. During the recovery walk the engine is
+neither closed nor open, and these writes are ignored.
 
 6.2 Recovery walk
 -----------------
@@ -560,9 +569,12 @@ taken just before the reset can still show the B gate closed when B has
 only just opened. By then the cleared B gate has closed at its next
 falling edge.
 
-A hand-over without a reversal ends within about 9 ns of the change of
-``rate_sel``, and one with a reversal returns the clock within about
-16 ns. The clock mux testbench measured at most 10.6 ns.
+From this logic, a hand-over without a reversal takes at most four cycles
+of the old PLL clock and five of the new one (9.6 ns from PLL A to PLL
+B), and one with a reversal at most nine cycles of the first clock and
+eight of the other (17.9 ns). The new clock's first edge comes within
+11 ns of the change of ``rate_sel``, and within 19 ns of the first change
+when ``rate_sel`` reverses before then.
 
 No high or low phase of the core clock is shorter than half the
 full-rate period, 416.65 ps, which the requirements round to 417 ps.
@@ -587,11 +599,32 @@ Mode         Case analysis                                    Core clock      Se
 ----------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. Core and fabric logic use synchronous
-resets from the synchronizer output, since the kit's scan flops have no
-asynchronous reset. While a synchronizer output is asserted it forces
-every ready and valid output of its domain low, so no port accepts or
-offers a transfer while the logic behind it is in reset.
+synchronizer in its own domain, at the second or third edge of the
+domain's clock after the reset input rises. Core and fabric logic use
+synchronous resets from the synchronizer output, since the kit's scan
+flops have no asynchronous reset. While the core synchronizer output is
+asserted, every foreground and media ready and valid output is low, so
+no core port accepts or offers a transfer while the logic behind it is
+in reset.
+
+An AHB slave cannot refuse an address phase, so the register port
+follows the reset rule of the AMBA 3 AHB-Lite Protocol Specification,
+section 7.1.2, instead. While ``hresetn`` is low, ``ahb_hreadyout`` is
+high and ``ahb_hresp`` is low (OKAY). The AHB masters and interconnect
+are reset with ``hresetn``, so no transfer addresses the slave while it
+is low. From the first ``hclk`` edge after ``hresetn`` rises, the slave
+takes every address phase. A transfer taken before the fabric
+synchronizer releases holds the slave out of reset for two ``hclk``
+edges, which cover the release, and it is served with wait states or
+answered with ERROR like any other transfer.
+
+Two limits follow from this. If ``hresetn`` falls again within two
+``hclk`` edges of such a transfer, the slave finishes those two edges
+before it returns to idle, so ``ahb_hreadyout`` can be low, or
+``ahb_hresp`` high for an ERROR response, for up to two ``hclk`` cycles
+of that reset. At power-up the two flops that mark such a transfer start
+unknown, so ``ahb_hreadyout`` and ``ahb_hresp`` are defined from the
+second ``hclk`` edge of the first ``hresetn``.
 
 Every reset must be held low for at least 40 ns, with the clocks of its
 domain running. That is 32 cycles of the derated core clock, 48 of the
@@ -605,12 +638,15 @@ Reset           Domain           Effect of this reset alone
                                  PLL A then holds the token. Core and fabric state are kept.
 ``core_rst_n``  core             every core register, the table, walk queue and line buffer state
                                  are lost and the engine is closed. Requests in flight are
-                                 dropped and must be sent again after a recovery walk. The fabric
-                                 side completes any register access to the core with an ERROR
-                                 response while it sees the core in reset, which lasts up to four
-                                 ``hclk`` cycles after the core's synchronizer releases.
-``hresetn``     fabric           the AHB slave returns to idle, ``ahb_hreadyout`` is held low and
-                                 an access in progress is abandoned. The core keeps running with its configuration, and a
+                                 dropped and must be sent again after a recovery walk. The host
+                                 and media neighbours are reset with it, so that no request or
+                                 return crosses the reset. The fabric side completes any register
+                                 access to the core with an ERROR response while it sees the core
+                                 in reset, which lasts up to four ``hclk`` cycles after the core's
+                                 synchronizer releases.
+``hresetn``     fabric           the AHB slave returns to idle with ``ahb_hreadyout`` high, and an
+                                 access in progress is abandoned. ``ahb_irq`` is low as section 9
+                                 gives. The core keeps running with its configuration, and a
                                  register write already passed to the core still takes effect.
 ==============  ===============  =================================================================
 
@@ -621,14 +657,17 @@ The registers are reached over AHB-Lite in the ``hclk`` domain and live in
 the core domain. Each access crosses by a four-phase request-acknowledge
 handshake, and the slave adds wait states until the core answers. Only
 32-bit transfers (``ahb_hsize`` = 2) are supported, and any other size
-gets an ERROR response. ``ahb_hprot``, ``ahb_hburst`` and
-``ahb_hmastlock`` are ignored. The register map is given in the interface
-specification.
+gets an ERROR response and has no effect. ``ahb_hprot``, ``ahb_hburst``
+and ``ahb_hmastlock`` are ignored. The register map is given in the
+interface specification.
 
-``LOG_BASE``, ``LOG_SIZE`` and ``LOG_HEAD`` can be written only while the
-engine is closed, and writes to them are ignored otherwise. ``PACE`` can be
-written at any time. ``ahb_irq`` is high while any enabled interrupt
-status bit is set, and is synchronized into the ``hclk`` domain.
+The log configuration and ``CTRL.START`` act only while the engine is
+closed (section 6.1), and ``PACE`` can be written at any time.
+
+``ahb_irq`` is high while any enabled interrupt status bit is set, and is
+synchronized into the ``hclk`` domain. It is low from the assertion of
+``hresetn`` until the fabric reset synchronizer releases (section 8.4),
+and then follows the enabled status bits.
 
 10 Test
 =======
