@@ -604,7 +604,7 @@ before it left it. ``PACE`` is read before each reset, so a read that
 returns that last value instead is reported as such.
 
 In ``fabric_reset``, ``ahb_hreadyout`` must be 1 and ``ahb_hresp`` 0 from
-1 ps after the fall of ``hresetn`` to its rise, checked at every ``hclk``
+50 ps after the fall of ``hresetn`` to its rise, checked at every ``hclk``
 edge and at every change of either output. A transfer in progress must
 end abandoned, and ``PACE`` must then hold its old value or, after a
 write, the written one. Each reset is followed by a read of ``PACE``,

@@ -11,40 +11,49 @@ record of its own in this folder. Slack is at SS in the ``full`` mode,
 and hold is the worst over the modes at FF. Cells are standard cells
 without the macros.
 
-===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
-Run  RTL           Stage reached            WNS full (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Cells          Utilization
-===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
-r01  64619d4       synthesis, 16 slices     -118.5 (ideal)  -44,677   n/a        n/a       n/a  107,020        n/a
-r02  a025db4       synthesis, 8 slices      -67.1 (ideal)   -3,622    n/a        n/a       n/a  84,424         n/a
-r03  working tree  placement                +30.9           0         n/a        n/a       n/a  about 102,000  n/a
-r03  working tree  clock tree and repair    +8.4            0         +6.6       n/a       n/a  n/a            n/a
-r03  working tree  global route             +10.7           0         +7.7       0         n/a  n/a            n/a
-r03  working tree  detailed route           n/a             n/a       n/a        0         31   105,013        62.16%
-r04  a025db4       clock tree and repair    +8.5            0         +5.2       n/a       n/a  n/a            n/a
-r04  a025db4       global route             +26.2           0         -4.4       0         n/a  n/a            n/a
-r04  a025db4       routed, fill, extracted  +31.0           0         -4.1       0         0    96,666         62.30%
-r05  a025db4       clock tree and repair    +3.2            0         +6.5       n/a       n/a  n/a            n/a
-r05  a025db4       global route             +9.6            0         +6.3       0         n/a  n/a            n/a
-r05  a025db4       routed, fill, extracted  +13.2           0         +12.2      0         0    96,910         62.45%
-r06  a025db4       clock tree and repair    +5.7            0         +5.0       n/a       n/a  n/a            n/a
-r06  a025db4       global route             +11.7           0         +12.8      0         n/a  n/a            n/a
-r06  a025db4       routed, fill, extracted  +27.7           0         +8.2       0         0    96,439         62.28%
-r07  a025db4       ECO on r06's route       +27.7           0         +8.2       0         0    96,443         62.28%
-r08  a025db4       clock tree and repair    +5.7            0         +5.0       n/a       n/a  n/a            n/a
-r08  a025db4       global route             +11.7           0         +12.8      1         n/a  n/a            n/a
-r08  a025db4       routed, ECO, extracted   +27.3           0         +14.8      1         0    97,437         n/a
-r09  c48df64       synthesis                -54.0 (ideal)   -2,798    n/a        n/a       n/a  84,807         n/a
-r09  c48df64       clock tree and repair    +8.7            0         +7.0       n/a       n/a  n/a            n/a
-r09  c48df64       global route             +12.5           0         +9.3       1         n/a  n/a            n/a
-r09  c48df64       routed, ECO, extracted   +26.5           0         +15.0      1         0    98,296         62.40%
-r10  c48df64, eco  ECO, global route        +10.5           0         +13.6      n/a       n/a  n/a            n/a
-r10  c48df64, eco  routed, fill, extracted   +15.4           0         +15.0      n/a       0    98,501         62.45%
-r11  c48df64, eco  synthesis                -53.6 (ideal)   -1,982    n/a        n/a       n/a  85,329         n/a
-r11  c48df64, eco  placement                +43.7           0         n/a        n/a       n/a  n/a            61.92%
-r11  c48df64, eco  clock tree and repair    +6.6            0         +6.7       n/a       n/a  n/a            n/a
-r11  c48df64, eco  global route             +21.6           0         +6.5       1         n/a  n/a            n/a
-r11  c48df64, eco  routed, ECO, extracted   +26.2           0         +14.9      1         0    99,013         62.84%
-===  ============  =======================  ==============  ========  =========  ========  ===  =============  ===========
+===  ================  =======================  ==============  ========  =========  ========  ===  =============  ===========
+Run  RTL               Stage reached            WNS full (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Cells          Utilization
+===  ================  =======================  ==============  ========  =========  ========  ===  =============  ===========
+r01  64619d4           synthesis, 16 slices     -118.5 (ideal)  -44,677   n/a        n/a       n/a  107,020        n/a
+r02  a025db4           synthesis, 8 slices      -67.1 (ideal)   -3,622    n/a        n/a       n/a  84,424         n/a
+r03  working tree      placement                +30.9           0         n/a        n/a       n/a  about 102,000  n/a
+r03  working tree      clock tree and repair    +8.4            0         +6.6       n/a       n/a  n/a            n/a
+r03  working tree      global route             +10.7           0         +7.7       0         n/a  n/a            n/a
+r03  working tree      detailed route           n/a             n/a       n/a        0         31   105,013        62.16%
+r04  a025db4           clock tree and repair    +8.5            0         +5.2       n/a       n/a  n/a            n/a
+r04  a025db4           global route             +26.2           0         -4.4       0         n/a  n/a            n/a
+r04  a025db4           routed, fill, extracted  +31.0           0         -4.1       0         0    96,666         62.30%
+r05  a025db4           clock tree and repair    +3.2            0         +6.5       n/a       n/a  n/a            n/a
+r05  a025db4           global route             +9.6            0         +6.3       0         n/a  n/a            n/a
+r05  a025db4           routed, fill, extracted  +13.2           0         +12.2      0         0    96,910         62.45%
+r06  a025db4           clock tree and repair    +5.7            0         +5.0       n/a       n/a  n/a            n/a
+r06  a025db4           global route             +11.7           0         +12.8      0         n/a  n/a            n/a
+r06  a025db4           routed, fill, extracted  +27.7           0         +8.2       0         0    96,439         62.28%
+r07  a025db4           ECO on r06's route       +27.7           0         +8.2       0         0    96,443         62.28%
+r08  a025db4           clock tree and repair    +5.7            0         +5.0       n/a       n/a  n/a            n/a
+r08  a025db4           global route             +11.7           0         +12.8      1         n/a  n/a            n/a
+r08  a025db4           routed, ECO, extracted   +27.3           0         +14.8      1         0    97,437         n/a
+r09  c48df64           synthesis                -54.0 (ideal)   -2,798    n/a        n/a       n/a  84,807         n/a
+r09  c48df64           clock tree and repair    +8.7            0         +7.0       n/a       n/a  n/a            n/a
+r09  c48df64           global route             +12.5           0         +9.3       1         n/a  n/a            n/a
+r09  c48df64           routed, ECO, extracted   +26.5           0         +15.0      1         0    98,296         62.40%
+r10  c48df64, eco      ECO, global route        +10.5           0         +13.6      n/a       n/a  n/a            n/a
+r10  c48df64, eco      routed, fill, extracted  +15.4           0         +15.0      n/a       0    98,501         62.45%
+r11  c48df64, eco      synthesis                -53.6 (ideal)   -1,982    n/a        n/a       n/a  85,329         n/a
+r11  c48df64, eco      placement                +43.7           0         n/a        n/a       n/a  n/a            61.92%
+r11  c48df64, eco      clock tree and repair    +6.6            0         +6.7       n/a       n/a  n/a            n/a
+r11  c48df64, eco      global route             +21.6           0         +6.5       1         n/a  n/a            n/a
+r11  c48df64, eco      routed, ECO, extracted   +26.2           0         +14.9      1         0    99,013         62.84%
+r12  c48df64, eco2     synthesis                -81.7 (ideal)   -2,410    n/a        n/a       n/a  83,880         n/a
+r12  c48df64, eco2     placement                +35.5           0         n/a        n/a       n/a  n/a            61.59%
+r12  c48df64, eco2     clock tree and repair    +2.9            0         +6.9       n/a       n/a  n/a            n/a
+r12  c48df64, eco2     global route             +5.5            0         -2.0       1         n/a  n/a            n/a
+r12  c48df64, eco2     routed, ECO, extracted   +10.8           0         +14.3      1         0    R12CELLS       62.50%
+r13  c48df64, variant  synthesis                -594.8 (ideal)  -14,310   n/a        n/a       n/a  83,633         n/a
+r13  c48df64, variant  placement                -613.5          -1,220    n/a        n/a       n/a  n/a            n/a
+r13  c48df64, variant  clock tree and repair    -613.5          -1,220    -17.1      n/a       n/a  n/a            n/a
+r13  c48df64, variant  global route, stopped    -613.9          -1,525    +0.6       59        n/a  n/a            n/a
+===  ================  =======================  ==============  ========  =========  ========  ===  =============  ===========
 
 The layout of r03 was made from a copy of a netlist synthesized from the
 working RTL between commits 1fa736e and 2341c6d, with the two-way slices
@@ -102,3 +111,16 @@ every mode and corner in one session, and its placement row is the
 placement timing report at SS. Its record is ``r11_respin.rst``. Its
 whole sign-off run with ``--record``, and a run of the command with
 ``--release`` on the same build, ended in SIGNOFF PASS.
+
+Run r12 is the respin of release 1.3: ``rtl/`` with both patches of
+``eco/``, the walker patch and the AHB slave's repair at ``hresetn``
+(``eco2`` in the table), taken through the same flow into
+``build/respin`` on r09's floorplan and pins. Its record is
+``r12_fabric_release.rst``. Run r13 took a variant of the repair, whose
+window was also ended by the raw ``hresetn``, into the same folder. Its
+path from ``hresetn`` to ``ahb_hreadyout`` missed the reset ports' bound
+by about 613 ps from synthesis on, and the variant also broke the rule
+that the raw reset reaches only its synchronizer, so the run was
+stopped when global routing failed on overflow and the variant dropped.
+A rebuild of r12 afterwards gave its routed netlist and DEF byte for
+byte.

@@ -2577,8 +2577,12 @@ module lre_tb;
     open_engine(random_base(), 9, urange(0, 32'hFFFF_FFFF), 16'h0);
   endtask
 
-  // Outputs of the AHB slave while hresetn is low, checked at its fall,
-  // at every hclk edge and at every change of either output
+  // Outputs of the AHB slave while hresetn is low, checked 50 ps after
+  // its fall, at every hclk edge and at every change of either output.
+  // The 50 ps cover the 10 ps that a flop of the netlist models takes
+  // from its clear to its output.
+  localparam real reset_settle_ns = 0.05;
+
   bit    reset_watch;
   bit    reset_reported;
   string reset_situation;
@@ -2600,10 +2604,10 @@ module lre_tb;
     reset_situation = situation;
     reset_reported = 1'b0;
     hresetn = 1'b0;
-    #(0.001);
+    #(reset_settle_ns);
     check_reset_outputs();
     reset_watch = 1'b1;
-    #(reset_ns - 0.001);
+    #(reset_ns - reset_settle_ns);
     check_reset_outputs();
     reset_watch = 1'b0;
     hresetn = 1'b1;
