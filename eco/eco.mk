@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.mk: patched RTL copy, synthesis and layout of ECO 1
+# eco.mk: patched RTL copy, its synthesis, and the layout of ECO 1
 # ------------------------------------------------------------------
 
 # The frozen RTL stays in rtl/. Each change of record is a patch, and
@@ -49,8 +49,11 @@ eco-eqcheck: eco-synth
 # Layout
 # ==================================================================
 
-# The ECO starts from the routed database of the frozen design's layout
-# in PNR_DIR (run r09) and writes its own stages to ECO_PNR_DIR. A stage
+# The ECO (run r10, release 1.1) was made for the walker patch alone.
+# With both patches its logic no longer matches the patched netlist, so
+# it is built at commit c64cd3f. It starts from the routed database of
+# the frozen design's layout in PNR_DIR (run r09) and writes its own
+# stages to ECO_PNR_DIR. A stage
 # runs again when the hash of its inputs changes.
 ECO_START_DIR ?= $(PNR_DIR)
 ECO_PNR_DIR   := $(ECO_DIR)/pnr

@@ -1,11 +1,10 @@
 # ------------------------------------------------------------------
-# respin.mk: settings of the respin (release 1.2) and its layout
+# respin.mk: settings of the respin and its layout
 # ------------------------------------------------------------------
 
 # Included from the top Makefile after eco/eco.mk. The respin takes the
-# patched RTL's synthesis (ECO_NETLIST, the netlist that the walker ECO
-# was proven against) through every stage of the frozen flow into its
-# own folder. Its one setting of its own: the block keeps the abstract
+# patched RTL's synthesis (ECO_NETLIST, of the RTL with every patch of
+# eco/) through every stage of the frozen flow into its own folder. Its one setting of its own: the block keeps the abstract
 # of release 1.0.1 (run r09), so the floorplan takes r09's signal pins
 # from flow/r09_pins.tcl in place of those that place_pins would choose
 # for the new netlist, which differ. Outline, keep-out, rows, macro

@@ -2,9 +2,10 @@
 # lre_respin.toml: sign-off configuration of the respin
 # ------------------------------------------------------------------
 
-# Release 1.2: the patched RTL's synthesis through the whole flow on the
-# floorplan and signal pins of run r09 (release 1.0.1). The patched RTL
-# is a copy that make writes, with its own design description beside it.
+# The patched RTL's synthesis through the whole flow on the floorplan
+# and signal pins of run r09 (release 1.0.1). The patched RTL is a copy
+# with every patch of eco/ that make writes, with its own design
+# description beside it.
 include = ["signoff/lre_respin.limits.toml", "signoff/lre_setup.toml"]
 name    = "lre_respin"
 design  = "build/eco1/design.json"
