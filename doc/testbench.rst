@@ -255,12 +255,12 @@ Edit in ``tests/cases/``                             Netlist and cell
 ``walker_eco_netlist_candidate_ignored.sed``         the ECO's routed netlist, pin B of the ECO's
 (default)                                            AND4 cell ``eco1_cell_91``
 ``walker_synth_candidate_ignored.sed``               the synthesis of the patched RTL and every
-                                                     layout of it, pin A of the AND2 cell
-                                                     ``_128331_``
+                                                     layout of it, pin B of the AND2 cell
+                                                     ``_127167_``
 ===================================================  ==============================================
 
 The frozen walker of release 1.0.1 has no clamp, and its synthesis has
-another cell under the name ``_128331_``, which the second edit excludes
+another cell under the name ``_127167_``, which the second edit excludes
 by its master. On that netlist the case cannot run and stops with
 status 2.
 

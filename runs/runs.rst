@@ -45,7 +45,7 @@ r11  c48df64, eco      clock tree and repair    +6.6            0         +6.7  
 r11  c48df64, eco      global route             +21.6           0         +6.5       1         n/a  n/a            n/a
 r11  c48df64, eco      routed, ECO, extracted   +26.2           0         +14.9      1         0    99,013         62.84%
 r12  c48df64, eco2     synthesis                -81.7 (ideal)   -2,410    n/a        n/a       n/a  83,880         n/a
-r12  c48df64, eco2     placement                +35.5           0         n/a        n/a       n/a  n/a            61.59%
+r12  c48df64, eco2     placement                +50.8           0         n/a        n/a       n/a  n/a            61.64%
 r12  c48df64, eco2     clock tree and repair    +2.9            0         +6.9       n/a       n/a  n/a            n/a
 r12  c48df64, eco2     global route             +5.5            0         -2.0       1         n/a  n/a            n/a
 r12  c48df64, eco2     routed, ECO, extracted   +10.8           0         +14.3      1         0    R12CELLS       62.50%
