@@ -57,19 +57,19 @@ The keep-out holds no cells and no routing below M6.
 from the fabric and ``scan_clk`` from the tester. The constraints assume a
 ``BUFx8_ASAP7_75t_R`` drive on each clock pin. Insertion delay inside the
 block is at most 380 ps from the PLL pins in both functional modes, and
-skew at most 60 ps. The table below gives the figures of run r11
-(release 1.2), late arrivals with the block's derates on the extracted
+skew at most 60 ps. The table below gives the figures of run r12
+(release 1.3), late arrivals with the block's derates on the extracted
 clock nets, with the 38 macro clock pins among the sinks.
 
 =======  ======  ==============  ==========  ===========
 Mode     Corner  Insertion (ps)  Skew (ps)   Mux output
 =======  ======  ==============  ==========  ===========
-full     SS      358.2           32.9        99.8
-full     FF      236.2           24.1        59.0
-derated  SS      356.4           32.9        97.9
-derated  FF      235.0           24.1        57.8
-shift    SS      314.7           32.9        56.3
-shift    FF      209.3           24.1        32.1
+full     SS      352.2           32.0        102.2
+full     FF      229.2           20.3        60.4
+derated  SS      350.8           32.0        100.8
+derated  FF      228.2           20.3        59.5
+shift    SS      307.2           32.0        57.1
+shift    FF      201.3           20.3        32.5
 =======  ======  ==============  ==========  ===========
 
 2.2 Forwarded core clock
@@ -83,15 +83,15 @@ engine knows when its mux switches. The port is driven by a
 brings it to the mean clock arrival of the 4,531 port registers, so the
 neighbours' tree starts from the arrival that the port budgets count
 from. The constraints load the pin with 10 fF. The table below gives the
-balance on run r11, in ps from the PLL pin.
+balance on run r12, in ps from the PLL pin.
 
 =======  ======  ==================  ===================  ============  ==========
 Mode     Corner  Registers earliest  Registers mean, max  core_clk_out  Difference
 =======  ======  ==================  ===================  ============  ==========
-full     SS      340.7               351.5, 358.2         351.5         -0.1
-full     FF      220.3               229.8, 236.2         227.2         -2.6
-derated  SS      338.9               349.7, 356.4         349.6         -0.1
-derated  FF      219.1               228.6, 235.0         226.0         -2.6
+full     SS      334.2               343.6, 351.0         351.4         +7.9
+full     FF      213.4               222.4, 229.0         227.9         +5.5
+derated  SS      332.7               342.1, 349.5         350.0         +7.9
+derated  FF      212.5               221.4, 228.0         226.9         +5.5
 =======  ======  ==================  ===================  ============  ==========
 
 A neighbour whose own tree adds insertion ``L`` after ``core_clk_out``
@@ -100,12 +100,12 @@ mean. Its outputs must reach the engine's inputs within the budgets of
 section 3 counted from that mean, and its inputs see the engine's
 outputs at the same reference.
 
-The duty cycle at full rate on run r11, from the extracted clock nets at
-SS with the late and early derates set against each other, is 422.2 ps
-high and 406.6 ps low at the mux output, 433.6 and 392.1 ps at
-``core_clk_out``, and at least 389.8 ps low at the register clock pins.
-At FF the figures are 418.2 and 412.4 ps at the mux output and 428.6 and
-398.6 ps at ``core_clk_out``. The clock gates need a pulse of 55.3 ps at
+The duty cycle at full rate on run r12, from the extracted clock nets at
+SS with the late and early derates set against each other, is 422.0 ps
+high and 406.9 ps low at the mux output, 433.6 and 392.7 ps at
+``core_clk_out``, and at least 390.8 ps low at the register clock pins.
+At FF the figures are 418.3 and 412.3 ps at the mux output and 428.6 and
+399.1 ps at ``core_clk_out``. The clock gates need a pulse of 58.3 ps at
 SS, and the macros' views give none.
 
 2.3 Rate switching
@@ -175,7 +175,7 @@ straps of their own. Only M6 and above cross the keep-out.
 
 Static IR drop is at most 2% of the supply on each rail at the full-rate
 workload. With every M9 strap held at the supply, the flow's analysis of
-run r11 reads 1.18% on ``VDD`` and 1.14% on ``VSS`` (run r09: 1.07% and
+run r12 reads 1.08% on ``VDD`` and 1.04% on ``VSS`` (run r09: 1.07% and
 0.97%). The drop of the
 chip's grid down to the block's straps adds to it, so the chip's share
 is the remainder of the 2%, about 0.9% on each rail. The macro powers
@@ -241,29 +241,24 @@ with ``-reference_pin``. Read on the final database, the hand-off SDC
 gives the same slack as the committed constraints in every mode and
 corner.
 
-For release 1.2 the views are written from the final database of run
-r11 into ``build/respin/handoff`` and read back there (``make
+For release 1.3 the views are written from the final database of run
+r12 into ``build/respin/handoff`` and read back there (``make
 respin-checks``). ``make handoff-compare`` compares them with the views
 of run r09 (release 1.0.1). The LEF abstract is equal to r09's, with no
 difference of outline, pin, layer or obstruction, so the chip's
 floorplan and routing over the block do not change. The Liberty models
-hold the same 1,402 pins and 2,764 arcs, but their figures follow the
-new placement, clock tree and repair, and they differ from r09's as
-listed below.
+hold the same 1,402 pins and 2,764 arcs, each scan output launched by
+the same clock as in r09, but their figures follow the new placement,
+clock tree and repair, and they differ from r09's as listed below.
 
-- The last flops of scan chains 2 and 5 changed domain, since the chains
-  are stitched by location. In ``full`` and ``derated``, ``scan_out[2]``
-  is now launched by ``hclk`` and ``scan_out[5]`` by the core clock,
-  the other way round from r09. In ``shift`` every chain runs on
-  ``scan_clk``, and functional modes do not use these outputs.
-- The largest arc moves are on input setup constraints (``scan_in[2]``
-  by -175.2 ps, ``fg_req_data[86]`` by -155.7 ps and ``core_rst_n`` by
-  +145.7 ps at SS) and on clock-to-output arcs at FF (``fg_rsp_data[187]``
-  by +76.5 ps, 22.5%). Each port keeps its budget of section 3 (sign-off
-  ``slack`` and port checks on r11).
+- The largest arc moves are on input setup constraints (``scan_in[6]``
+  by -158.0 ps and ``fg_req_data[142]`` by -141.5 ps at SS) and on
+  clock-to-output arcs (``ahb_hrdata[29]`` by +130.9 ps at SS and
+  +60.4 ps at FF). Each port keeps its budget of section 3 (sign-off
+  ``slack`` and port checks on r12).
 - The repair moved the first buffer of several ``mem_rsp_data`` inputs
   away from their pins, toward the egress stage, so those pins carry up
-  to 32.4 fF (``mem_rsp_data[45]``), against under 1.3 fF in r09. The
+  to 29.7 fF (``mem_rsp_data[134]``), against under 1.2 fF in r09. The
   budgets include this load with the constraints' ``BUFx4_ASAP7_75t_R``
   drive, and the chip's driver must be at least that strong.
 
@@ -273,10 +268,10 @@ a 40 ps input slew and a 4 fF load.
 ==============  ==================  ======================================
 Model           Largest move (ps)   Pin and arc
 ==============  ==================  ======================================
-full, SS        -173.1              ``scan_in[2]`` setup
-full, FF        +76.5               ``fg_rsp_data[187]`` clock to output
-derated, SS     -175.2              ``scan_in[2]`` setup
-derated, FF     +77.8               ``fg_rsp_data[187]`` clock to output
+full, SS        -154.4              ``scan_in[6]`` setup
+full, FF        -66.8               ``scan_in[6]`` setup
+derated, SS     -158.0              ``scan_in[6]`` setup
+derated, FF     -68.9               ``scan_in[6]`` setup
 ==============  ==================  ======================================
 
 For release 1.1 the views are written from the final database of the
@@ -289,7 +284,7 @@ models; the minimum periods of the SS models grew by 11.1 ps. On r10 the inserti
 skew of section 2 are the same to 0.1 ps (``make eco-checks``), and
 the flow's drop analysis in the final stage of r10 reads 1.07% on
 ``VDD`` and 0.97% on ``VSS`` again, as sign-off reads 1.02% and 0.96%
-on both runs. The figures of sections 2 and 5 are those of r11.
+on both runs. The figures of sections 2 and 5 are those of r12.
 
 7 Known limits
 ==============

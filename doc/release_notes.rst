@@ -41,6 +41,8 @@ layout run and the sign-off configuration of each.
 =======  ==============================  ====================================  ===========================
 Release  RTL                             Layout                                Configuration
 =======  ==============================  ====================================  ===========================
+1.3      ``rtl/`` with the walker patch  r12, the whole flow on r09's          ``signoff/lre_respin.toml``
+         and the AHB slave's repair      floorplan and signal pins
 1.2      ``rtl/`` with the walker patch  r11, the whole flow on r09's          ``signoff/lre_respin.toml``
                                          floorplan and signal pins
 1.1      ``rtl/`` with the walker patch  r10, an ECO on r09's routed database  ``signoff/lre_eco1.toml``
@@ -75,30 +77,120 @@ corner.
 ============
 
 From a clean checkout with the tools of ``tools/README.rst`` installed,
-``make signoff`` builds the three layouts to GDS in order, because the
-ECO starts from r09's routed database and the respin is held to r09's
-abstract: r09, the walker ECO (r10) and the respin (r11). It then runs
-the whole sign-off command on ``lre_respin``, the own checks and proofs
-of the respin (``make respin-checks respin-eqcheck-routed
-eco-eqcheck``), and the checks that CI ran on r09 and the ECO while they
-were the layouts of a landing. Every step runs whatever the verdict of
-the one before, and the target fails at its end when one of them
-failed. With ``RELEASE=1`` the command applies the release bars, and
-with ``RECORD=1`` it writes its figures to ``runs/signoff.csv``.
+``make signoff`` applies both patches of ``eco/`` to a copy of the RTL,
+then builds two layouts side by side: r09, whose routed DEF is the start
+of the frozen check and the source of the respin's pin list, and the
+respin of the current release (r12) to GDS. It then runs the whole
+sign-off command on ``lre_respin`` beside the respin's own checks and
+proofs (``make respin-checks respin-eqcheck-routed eco-eqcheck``). Both
+run whatever the verdict of the other, and the target fails at its end
+when one of them failed. With ``RELEASE=1`` the command applies the
+release bars, and with ``RECORD=1`` it writes its figures to
+``runs/signoff.csv``.
 
-``make signoff-lre`` and ``make signoff-eco1`` judge the layouts of
-releases 1.0.1 and 1.1 with their own configurations, each followed by
-its own checks and proofs. ``build`` may be a link to a scratch folder.
-``make ci`` is the test command of a landing. The flow runs at fixed
-thread counts, and builds from clean checkouts have given the routed
-netlists and DEFs of r09 and r10 again byte for byte (sections 5.9 and
-6.1), the last from commit bc2eb05 beside r11 (section 8 of the record
-of run r11).
+The testbench now holds the AHB slave to the reset rule of release 1.3,
+which the RTL of the earlier releases fails. Their layouts, sign-off
+targets and checks (``make signoff-lre``, ``make signoff-eco1``, the
+walker ECO's chain and the respin r11 with the walker patch alone) stay
+in the tree and are run at commit c64cd3f, the release commit of 1.2.
+``build`` may be a link to a scratch folder. ``make ci`` is the test
+command of a landing. The flow runs at fixed thread counts, and builds
+from clean checkouts have given the routed netlists and DEFs of r09,
+r10 and r11 again byte for byte (sections 6.9 and 7.1, and section 8 of
+the record of run r11).
 
-4 Release 1.2
+4 Release 1.3
 =============
 
 4.1 Contents
+------------
+
+Release 1.3 is run r12, a respin like release 1.2. Its RTL is the RTL of
+release 1.0.1 in ``rtl/`` with the two patches of ``eco/``, which ``make
+eco-rtl`` applies in order to a copy in ``build/eco1/rtl``: the walker
+patch of release 1.1 and ``eco/lre_regs_fabric_release.patch``, the
+repair of the AHB slave at ``hresetn``. The patched RTL is synthesized
+(``make eco-synth``, 83,880 cells without the macros) and taken through
+every stage of the frozen flow into ``build/respin`` (``make
+respin-layout``) on r09's floorplan and signal pins, as release 1.2 was,
+so the block keeps the abstract of release 1.0.1.
+
+The AHB slave of releases 1.0 to 1.2 dropped a transfer whose address
+phase came in the first ``hclk`` cycles after ``hresetn``, while the
+fabric reset synchronizer still held its state machine in reset, and
+ended the data phase OKAY with no effect. It also held
+``ahb_hreadyout`` low in reset, against AMBA 3 AHB-Lite Protocol
+Specification, section 7.1.2. In release 1.3 a transfer taken before
+the synchronizer releases holds the slave out of reset for two ``hclk``
+edges and is served or answered with ERROR, and ``ahb_hreadyout`` is
+high and ``ahb_hresp`` low while the slave is held in reset (section 8.4
+of the specification, with the repair's two limits). Two runs of the
+top-level testbench, ``fabric_release`` and ``fabric_reset``, fail on
+release 1.2's RTL and pass on release 1.3's RTL and routed netlist, and
+the port check of every run now requires ``ahb_hreadyout`` high in
+reset (section 3.3 of the testbench notes).
+
+Release 1.3 changes no port, pin or register, and its abstract equals
+r09's. The documents state the slave's reset behaviour, and thirteen
+points that a reader of the interface could not settle: the reset value
+of ``STATUS`` (0x4), the counts and interrupt bits of a record whose
+check fails, the state of the engine during the recovery walk, the
+walker's read tags, host lines outside the log, the log below 2^34, the
+neighbours' reset with the core, bounds on the rate-switch time, the
+ERROR of an unsupported size with no effect, ``ahb_irq`` in fabric
+reset, when the counters move, the neighbours' valid signals and unique
+host read tags. Its hand-off views are built from r12's database by
+``make respin-checks`` into ``build/respin/handoff`` and read back
+there. The record of the run is the record of run r12.
+
+4.2 Sign-off and results
+------------------------
+
+Sign-off is the installed ``signoff`` command with the configuration
+``signoff/lre_respin.toml``, in the modes ``full``, ``derated`` and
+``shift``, each at SS, FF and typical, at the limits of release 1.0.1,
+with the design description and the synthesis of the patched RTL. Its
+frozen check holds ports, pins, pin order and outline to r09's routed
+DEF. Besides the bench of the design description it runs ``wrap``, the
+walker-age probe with ``+limit_candidate`` and the two runs of the AHB
+slave.
+
+The whole sign-off run with ``--record`` on r12 (the layout that
+``.ci/run`` on a clean checkout of commit ce73c12 gives byte for byte)
+ended in **SIGNOFF PASS** with 29 groups passed, in 1 hour 6 minutes at
+``-j 12``. The equivalence check decided all 19,613 registers of the
+routed netlist against the patched RTL's synthesis, and the frozen check
+found no change of ports, pins, pin order or outline. No row of
+``signoff/pending`` names ``lre_respin``. The table below gives the main
+results, and section 4 of the record of run r12 gives every mode and
+corner.
+
+===============================  ==================  ====================================
+Target                           Limit               Result on r12
+===============================  ==================  ====================================
+Setup slack, full rate at SS     0                   +11.5 ps
+Setup slack, derated at SS       0                   +37.0 ps
+Setup slack, shift at SS         0                   +224.7 ps
+Hold slack at FF, every mode     0                   +12.9 ps
+Hold slack at SS, every mode     0                   +35.2 ps
+Insertion delay, full, derated   380 ps              352.2 ps, 350.8 ps (own check)
+Skew, both modes                 60 ps               32.0 ps (own check)
+SLVT share of cells              25%                 8.3% (own check)
+Routed utilization               62%                 62.50% (layout check)
+Placed cells                     about 85,000        97,789 (83,880 synthesized)
+Static IR drop per rail          2%                  1.02% VDD, 0.96% VSS (estimate)
+Mutants caught                   26 of 30, 14 of 20  29 of 30, 20 of 20
+Line and branch coverage         90%                 99.56%, 99.09%
+===============================  ==================  ====================================
+
+The release run of release 1.3, ``make signoff RELEASE=1`` from a clean
+checkout of the release commit as one command, had not been made when
+these notes were written.
+
+5 Release 1.2
+=============
+
+5.1 Contents
 ------------
 
 Release 1.2 is run r11, the respin. Its RTL is that of release 1.1: the
@@ -161,7 +253,7 @@ the respin's layout. Its hand-off views are built from r11's database
 by ``make respin-checks`` into ``build/respin/handoff`` and read back
 there. The record of the run is the record of run r11.
 
-4.2 Sign-off and results
+5.2 Sign-off and results
 ------------------------
 
 Sign-off is the installed ``signoff`` command with the configuration
@@ -205,19 +297,19 @@ The sign-off command alone with ``--release`` on the same build ended
 in **SIGNOFF PASS** too, with 30 groups passed and all 27 recorded
 figures matched. The release run of release 1.2, ``make signoff
 RELEASE=1`` from a clean checkout of the release commit as one command,
-had not been made when these notes were written, so release 1.2 is not
-yet signed off.
+was never made: the fault of the AHB slave at ``hresetn`` was found
+first, and release 1.3 takes its place. Release 1.2 is not signed off.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.1 is commit 42fbb18, on run r10. It is release 1.0.1 with one
 functional ECO of the log walker, made on the routed database of
 release 1.0.1 (run r09), and it closes the walker fault that release
-1.0.1 still has (section 5.4). Its layout has 98,501 placed cells.
+1.0.1 still has (section 6.4). Its layout has 98,501 placed cells.
 
 It adds to release 1.0.1 (commit 54cdd7d) the patch of the walker, the
 ECO stage on r09's routed database, the sign-off configuration of the
@@ -232,7 +324,7 @@ after 42fbb18 up to c60d494 add the release notes, the release run to
 the run records, the release statement of the README, a note on the
 ECO's hand-off views in the integration notes, and two checks to ``make
 eco-checks``: the frozen flow's layout check on the ECO's DEF (section
-5.2) and the gate-level limit-candidate run (section 5.8). None of them
+6.2) and the gate-level limit-candidate run (section 6.8). None of them
 changes a file that the build or sign-off reads.
 
 The table below lists what the release holds and where it is kept.
@@ -269,7 +361,7 @@ periods of the SS models grew by 11.1 ps, since the worst internal path
 now ends at ``highest_superseding[31]``. Section 6 of the integration
 notes lists the views with the margins that each model holds.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Sign-off is the installed ``signoff`` command with the configuration
@@ -301,7 +393,7 @@ clean checkout of commit 3ac0171                passed, 27 figures matched, the 
 
 The release run of release 1.1 (``signoff run signoff/lre_eco1.toml
 --release -j 4``) was made at the start of a session on commit 42fbb18,
-on the build of r09 and r10 described in section 5.9, and took 2 hours
+on the build of r09 and r10 described in section 6.9, and took 2 hours
 43 minutes. It holds every bar of a release: nothing that sign-off
 judges may be open, and every figure must match the one recorded in
 ``runs/signoff.csv``. It passed 29 groups, among them lock, frozen,
@@ -319,12 +411,12 @@ figures matched), and failed one item:
    antenna, rebuilt, levels, faults
 
 The failed item is the one row ``lre_eco1:equiv:registers`` of
-``signoff/pending``, a row of the sign-off command (section 5.8). Its
+``signoff/pending``, a row of the sign-off command (section 6.8). Its
 figure is 32 of 19,611 registers undecided, all of them the intake's
 CRC record, which the ECO does not touch. Sign-off lists it as open,
 and a release run allows nothing open, so the verdict is SIGNOFF FAIL
 and **release 1.1 is not signed off**. eqcheck's two proofs and
-sign-off's ``rtl`` check stand in for the item (section 5.8). Every
+sign-off's ``rtl`` check stand in for the item (section 6.8). Every
 other check of the configuration passed at the limits of release 1.0.1.
 Antenna, rebuilt, levels and faults had nothing to judge, because the
 kit has no antenna rules, there is no rebuilt view and no listed fault,
@@ -344,7 +436,7 @@ eco-checks`` with it passed again on r10 at commit 89842e5. eqcheck
 proves the ECO's routed netlist equal to the patched RTL's synthesis,
 and that equal to the patched RTL.
 
-5.3 Results against the targets
+6.3 Results against the targets
 -------------------------------
 
 The table below gives every target of the specification against the
@@ -397,7 +489,7 @@ egress hold in flip-flops the data that one beat a cycle needs.
 Section 14 of the specification gives the count by unit. The workload
 power is 279.3 mW (estimate).
 
-5.4 The walker fault
+6.4 The walker fault
 --------------------
 
 Release 1.0.1's walker keeps its highest superseding number from one
@@ -419,7 +511,7 @@ passes on the patched RTL, and the gate-level probe (``make
 netlist-walker-age``), forced by the registers' netlist names, fails on
 r09's routed netlist and passes on the ECO's.
 
-5.5 The RTL change
+6.5 The RTL change
 ------------------
 
 When a checkpoint is formed, a kept superseding number that lies before
@@ -447,7 +539,7 @@ three are equivalent (section 2.7 of the testbench notes). Row R21 of
 the design review gives the failing case, its severity, the fix and its
 test.
 
-5.6 The ECO
+6.6 The ECO
 -----------
 
 The ECO is a make stage after r09's final stage (``make eco-final
@@ -519,7 +611,7 @@ in ``runs/signoff.csv``, the cell area grew by 0.14%, the wire length by
 are those of the patched RTL's synthesis, which the layout of r10 does
 not use.
 
-5.7 Build and checks
+6.7 Build and checks
 --------------------
 
 ``signoff/lre_setup.toml`` holds the modes, ports, macros, inserted
@@ -547,13 +639,13 @@ patched RTL. The checks that need only the sources ran beside synthesis
 and the layout, each step at its own pinned thread count, so the
 layouts were the same byte for byte as those of a serial build.
 
-5.8 Open items and known limits
+6.8 Open items and known limits
 -------------------------------
 
 At release 1.1 ``signoff/pending`` held two rows:
 
 - ``lre/walker_superseding_age`` concerns release 1.0.1 (configuration
-  ``lre``) alone. Section 5.4 gives it.
+  ``lre``) alone. Section 6.4 gives it.
 - ``lre_eco1:equiv:registers`` is a row of the sign-off command, whose
   reason starts with ``tool:``. Sign-off's equivalence check leaves the
   next state of 32 registers undecided at its conflict limit between the
@@ -627,7 +719,7 @@ release 1.2 too stand in the README.
   the own checks and both proofs (``make eco-checks eco-eqcheck
   eco-eqcheck-routed``, 58 minutes, all passed).
 
-5.9 Rebuilding
+6.9 Rebuilding
 --------------
 
 At release 1.1, ``make signoff`` synthesized the RTL, took it through
@@ -667,10 +759,10 @@ folder and no other run on the machine, passed in 41 minutes (2,446
 s), against an aim of 30 that the ECO stage may exceed by its own time,
 with r09's DEF and r10's routed netlist byte for byte.
 
-6 Release 1.0.1
+7 Release 1.0.1
 ===============
 
-6.1 Contents and sign-off
+7.1 Contents and sign-off
 -------------------------
 
 Release 1.0.1 is commit 54cdd7d, on run r09, judged by the
@@ -698,14 +790,14 @@ checkout of that commit, with an empty home folder and the release run
 beside it, passed in 31 minutes (1,866 s) with r09's routed netlist and
 DEF byte for byte. The record of run r09 gives the release run.
 
-Release 1.0.1 keeps the walker fault of section 6.4, which the message
+Release 1.0.1 keeps the walker fault of section 7.4, which the message
 model found, and is therefore not signed off in full. It stays
 buildable: ``make`` still builds r09 byte for byte. At release 1.0.1
 ``make signoff`` built r09 to GDS, ran the whole sign-off on ``lre`` and
 then ``make checks`` and the routed equivalence, which ``make
 signoff-lre`` does now.
 
-6.2 Results against the targets
+7.2 Results against the targets
 -------------------------------
 
 The table below gives each target of the specification against the
@@ -750,7 +842,7 @@ The macros have a typical timing view only, so every figure through
 them is an estimate, and so are power and drop, which rest on the macro
 powers that the specification gives.
 
-6.3 Clock tree and worst paths
+7.3 Clock tree and worst paths
 ------------------------------
 
 Insertion delay and skew per mode are in the table below, from run r09,
@@ -786,7 +878,7 @@ The flow's ECO stage keeps 12 ps of hold in hand on the extracted
 wires, so that the chip's flat timing, which has read a block's hold 4
 to 6 ps worse than the block alone, still leaves about 7 ps.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 ``signoff/pending`` holds the row ``lre/walker_superseding_age`` for
@@ -800,13 +892,13 @@ a core reset. The message model with wrapping sequence numbers found it
 (section 5.3 of the model notes). No run can reach 2^31 records, so
 ``make walker-age`` forces the aged number in the ``conflicts`` run and
 fails on the frozen walker (section 2.6 of the testbench notes). The
-walker ECO of release 1.1 closes it (section 5.4), and the RTL of
+walker ECO of release 1.1 closes it (section 6.4), and the RTL of
 release 1.2 has the same fix.
 
-The known limits of release 1.1 in section 5.8 that do not concern the
+The known limits of release 1.1 in section 6.8 that do not concern the
 ECO hold for release 1.0.1 too.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit 8a3de87, on run r09, judged by the configuration
@@ -828,8 +920,8 @@ checkout (``make synth final gds``, then ``make checks eqcheck-routed``,
 the steps of ``make signoff`` ahead of and after the sign-off command)
 gave the synthesized netlist, the routed netlist and the DEF of r09 byte
 for byte, a GDS that differs only in its time stamps, and passed every
-own check. Its results are those of section 6.2.
+own check. Its results are those of section 7.2.
 
 The walker fault that the wrap verification of release 1.0.1 found
-(section 6.4) is in the RTL of release 1.0 too, since release 1.0.1
+(section 7.4) is in the RTL of release 1.0 too, since release 1.0.1
 changes no file of the RTL.

@@ -48,7 +48,7 @@ r12  c48df64, eco2     synthesis                -81.7 (ideal)   -2,410    n/a   
 r12  c48df64, eco2     placement                +50.8           0         n/a        n/a       n/a  n/a            61.64%
 r12  c48df64, eco2     clock tree and repair    +2.9            0         +6.9       n/a       n/a  n/a            n/a
 r12  c48df64, eco2     global route             +5.5            0         -2.0       1         n/a  n/a            n/a
-r12  c48df64, eco2     routed, ECO, extracted   +10.8           0         +14.3      1         0    R12CELLS       62.50%
+r12  c48df64, eco2     routed, ECO, extracted   +10.8           0         +14.3      1         0    97,789         62.50%
 r13  c48df64, variant  synthesis                -594.8 (ideal)  -14,310   n/a        n/a       n/a  83,633         n/a
 r13  c48df64, variant  placement                -613.5          -1,220    n/a        n/a       n/a  n/a            n/a
 r13  c48df64, variant  clock tree and repair    -613.5          -1,220    -17.1      n/a       n/a  n/a            n/a
