@@ -329,6 +329,19 @@ flattened ``lre_top`` with no walker module, where the probe binds to
 nothing, so its mutants of the walker are judged by the port-level runs
 alone, and the mutants of the new lines by ``make eco-mutants``.
 
+The port check of section 2.4 now requires ``ahb_hreadyout`` high in
+reset, which the AHB slave of the frozen RTL and of the walker patch
+alone fails in every run. The targets that run those RTLs (``make
+walker-property``, ``walker-property-case``, ``walker-age``,
+``walker-age-fixed``, ``eco-bench`` and ``eco-bench-case``) therefore
+run at commit c64cd3f, whose results this section and sections 2.5 and
+2.6 give. The RTL copy of ``make eco-rtl`` now carries both patches of
+``eco/``. On it ``make walker-property-eco`` passes all 15 runs of
+``tb/runs.txt``, 12 of which evaluate the property, ``make
+walker-property-case-eco`` runs the case of section 2.5 with the
+faulty intake, and ``make walker-age-eco`` and ``make eco-mutants`` pass
+as in the table above.
+
 ``make eco-mutants`` applies each of ``tests/cases/walker_eco_*.sed`` to
 the patched walker and runs the probe and the thirteen runs on the
 result. A mutant is killed when a run fails. The results are listed
