@@ -172,8 +172,11 @@ signoff-layouts:
 	$(MAKE) eco-rtl
 	$(MAKE) -j 2 signoff-r09 $(RESPIN_BUILD)
 
+# The layout hashes the netlist without depending on it, so synthesis
+# ends before the layout starts
 signoff-r09:
-	$(MAKE) $(R09_BUILD)
+	$(MAKE) synth
+	$(MAKE) final $(PNR_DIR)/final.gds
 
 signoff-command:
 	$(SIGNOFF) run $(RESPIN_CONFIG) --out $(BUILD)/signoff/lre_respin -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
