@@ -184,8 +184,16 @@ Line and branch coverage         90%                 99.56%, 99.09%
 ===============================  ==================  ====================================
 
 The release run of release 1.3, ``make signoff RELEASE=1`` from a clean
-checkout of the release commit as one command, had not been made when
-these notes were written.
+checkout of commit 383f78a as one command, rebuilt r09 and r12 byte for
+byte (MD5 ``3080a4fb...`` and ``14ec5b4d...``, ``7edf3f3f...`` and
+``904742c0...``), and the sign-off command ended in **SIGNOFF PASS**
+with 30 groups passed and all 27 recorded figures matched. The respin's
+own checks and both proofs passed beside it, so the target ended in
+``make signoff: PASS`` after 1 hour 13 minutes. Release 1.3 is signed
+off. A first start from commit 731777b stopped after 20 seconds, before
+any layout, because the parallel build of r09 hashed its netlist before
+synthesis had written it. Commit 383f78a orders the two and changes
+nothing else that the build reads.
 
 5 Release 1.2
 =============

@@ -263,11 +263,38 @@ AHB runs at ``hresetn``            fail          fail          pass
 Sign-off verdict, record run       PASS          PASS          PASS
 =================================  ============  ============  ============
 
-8 Not run or not judged
+8 Release run
+=============
+
+``make signoff RELEASE=1`` ran as one command from a clean checkout of
+commit 383f78a, the release commit, in its own build folder with an
+empty home folder. It rebuilt r09 and r12 side by side, and both routed
+netlists and DEFs equal the ones above byte for byte (r09
+``3080a4fb...`` and ``14ec5b4d...``, r12 ``7edf3f3f...`` and
+``904742c0...``). The sign-off command with ``--release -j 10`` ended in
+**SIGNOFF PASS**, with ``make respin-checks``, ``make
+respin-eqcheck-routed`` and ``make eco-eqcheck`` passing beside it, and
+the target ended in ``make signoff: PASS`` after 1 hour 13 minutes. The
+last lines of the command's log:
+
+.. code-block:: text
+
+   PASS  sdc          32 of 32 items passed, 3175 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS lre_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A first start from commit 731777b stopped after 20 seconds, before any
+layout: under ``make -j 2`` the layout of r09 hashed its netlist before
+synthesis had written it. Commit 383f78a runs the two in order and
+changes nothing else that the build reads.
+
+9 Not run or not judged
 =======================
 
-The release run of release 1.3 (``make signoff RELEASE=1`` from a clean
-checkout of the release commit) was not run with this record. DRC ran
+DRC ran
 on the 101 windows that sign-off draws, not the whole die, and the kit
 has no antenna rules. The ``rtl`` check rests on random cycles for 321
 of 63,049 compare points. The ``wrap`` run and the two AHB runs are

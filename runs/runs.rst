@@ -123,4 +123,7 @@ by about 613 ps from synthesis on, and the variant also broke the rule
 that the raw reset reaches only its synchronizer, so the run was
 stopped when global routing failed on overflow and the variant dropped.
 A rebuild of r12 afterwards gave its routed netlist and DEF byte for
-byte.
+byte. Its whole sign-off run with ``--record`` and the release run of
+release 1.3, ``make signoff RELEASE=1`` from a clean checkout of commit
+383f78a, which rebuilt r09 and r12 byte for byte, ended in SIGNOFF
+PASS.
