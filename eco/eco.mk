@@ -8,7 +8,8 @@
 ECO_DIR       ?= $(BUILD)/eco1
 ECO_RTL_DIR   := $(ECO_DIR)/rtl
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_PATCH     := eco/lre_walker_superseding.patch eco/lre_regs_fabric_release.patch
+ECO_PATCH     := eco/lre_walker_superseding.patch eco/lre_regs_fabric_release.patch \
+                 eco/lre_regs_release_window.patch
 ECO_DESIGN    := $(ECO_DIR)/design.json
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
 
