@@ -64,7 +64,8 @@ model-test:
 # copy with every patch of eco/). The tests of the frozen RTL alone
 # belong to releases 1.0.1 and 1.1 and run at their commits.
 CI_SOURCES := model-test clock-mux-bench bench walker-property-eco walker-property-case-eco walker-age-eco \
-              eco-mutants walker-age-respin fabric-release fabric-release-case
+              eco-mutants walker-age-respin fabric-release fabric-release-case \
+              fabric-window-case
 
 test: $(CI_SOURCES)
 

@@ -89,21 +89,25 @@ respin-eqcheck-routed:
 # AHB slave around the fabric reset on a routed netlist
 # ==================================================================
 
-# The two runs of tb/fabric_release.mk are extra benches, which
-# sign-off's netlist check does not run, so they run here on the
-# routed netlist with the cell models of check-xreset. The case runs
-# them on r09's routed netlist, whose slave has the earlier reset
-# behaviour, and passes only if each run fails with its own message.
+# The runs of tb/fabric_release.mk are extra benches, which sign-off's
+# netlist check does not run, so they run here on the routed netlist
+# with the cell models of check-xreset. The case runs the first two on
+# r09's routed netlist, whose slave has the frozen reset behaviour, and
+# passes only if each run fails with its own message. The window case
+# runs the third on the routed netlist of release 1.3 (run r12), which
+# no target of this tree builds, so it is given by hand.
 NETLIST_FABRIC_DIR  ?= $(CHECKS)/netlist_fabric
 NETLIST_FABRIC_CASE ?= $(PNR_DIR)/final.v
+NETLIST_WINDOW_CASE ?=
 
-# $(call netlist_fabric,NETLIST,DIR): runs both tests and sets failed to
-# the tests that ended in BENCH FAIL with their expected message when
-# $(3) is miss, else in BENCH PASS; status 2 is a run without a verdict
+# $(call netlist_fabric,NETLIST,DIR,EXPECT,TESTS): runs the tests and
+# sets status to 1 unless each ended in BENCH FAIL with its expected
+# message when EXPECT is miss, else in BENCH PASS; status 2 is a run
+# without a verdict
 netlist_fabric = mkdir -p $(2); \
   printf '%s\n' $(NETLIST_MODELS) $(1) $(CHECK_BENCH) > $(2)/files.f; \
   status=0; \
-  for test in $(FABRIC_RELEASE_TESTS); do \
+  for test in $(4); do \
     plusargs=$$(grep -m 1 "^+test=$$test +seed=[0-9]*$$" tb/runs.txt); \
     [ -n "$$plusargs" ] || { echo "netlist fabric: no run $$test in tb/runs.txt"; exit 2; }; \
     log=$(2)/$$test.log; start=$$(date +%s); \
@@ -128,16 +132,22 @@ netlist_fabric = mkdir -p $(2); \
 
 export FABRIC_MISS_fabric_release = $(FABRIC_RELEASE_MISS_fabric_release)
 export FABRIC_MISS_fabric_reset   = $(FABRIC_RELEASE_MISS_fabric_reset)
+export FABRIC_MISS_fabric_reassert = $(FABRIC_RELEASE_MISS_fabric_reassert)
 
-.PHONY: netlist-fabric-release netlist-fabric-release-case
+.PHONY: netlist-fabric-release netlist-fabric-release-case netlist-fabric-window-case
 
 netlist-fabric-release: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
 	@test -s $(NETLIST_BENCH_NETLIST) || { echo "netlist fabric: no netlist $(NETLIST_BENCH_NETLIST)"; exit 2; }
-	@$(call netlist_fabric,$(NETLIST_BENCH_NETLIST),$(NETLIST_FABRIC_DIR),pass); exit $$status
+	@$(call netlist_fabric,$(NETLIST_BENCH_NETLIST),$(NETLIST_FABRIC_DIR),pass,$(FABRIC_RELEASE_TESTS)); exit $$status
 
 netlist-fabric-release-case: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
 	@test -s $(NETLIST_FABRIC_CASE) || { echo "netlist fabric case: no netlist $(NETLIST_FABRIC_CASE)"; exit 2; }
-	@$(call netlist_fabric,$(NETLIST_FABRIC_CASE),$(NETLIST_FABRIC_DIR)/case,miss); exit $$status
+	@$(call netlist_fabric,$(NETLIST_FABRIC_CASE),$(NETLIST_FABRIC_DIR)/case,miss,$(FABRIC_RELEASE_OLD_TESTS)); exit $$status
+
+netlist-fabric-window-case: $(CHECKS)/kit_cells.v $(CHECKS)/gate_models_vt.v
+	@test -s "$(NETLIST_WINDOW_CASE)" || { echo "netlist fabric window case: no netlist '$(NETLIST_WINDOW_CASE)'"; exit 2; }
+	@$(call netlist_fabric,$(NETLIST_WINDOW_CASE),$(NETLIST_FABRIC_DIR)/window_case,miss,$(FABRIC_WINDOW_OLD_TESTS)); \
+	exit $$status
 
 # ==================================================================
 # Own checks of the respin's layout

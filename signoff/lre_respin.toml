@@ -63,5 +63,5 @@ timescale = "1ns/100fs"
 top      = "lre_tb"
 files    = ["tb/lre_tb_pkg.sv", "tb/lre_tb_clock_check.sv", "tb/lre_tb_port_check.sv", "tb/lre_tb_host.sv",
             "tb/lre_tb_media.sv", "tb/lre_tb_ahb.sv", "tb/lre_tb.sv"]
-plusargs = ["+test=fabric_release +seed=14", "+test=fabric_reset +seed=15"]
+plusargs = ["+test=fabric_release +seed=14", "+test=fabric_reset +seed=15", "+test=fabric_reassert +seed=16"]
 timescale = "1ns/100fs"

@@ -2675,6 +2675,164 @@ module lre_tb;
     note($sformatf("fabric reset: %0d resets with HREADYOUT and HRESP checked throughout", reset_pulses));
   endtask
 
+  // A new hresetn in the data phase of a write taken before the fabric
+  // synchronizer releases. The write's address phase is taken at edge 2,
+  // and hresetn falls again before edge 3, 4 or 5 while the master drives
+  // random HWDATA. The register must then hold its old value or the
+  // written one.
+  bit   reassert_watch;
+  int   reassert_busy_edges;
+  int   reassert_kept [3:5];
+  int   reassert_taken [3:5];
+  int   reassert_most_busy [3:5];
+
+  always @(posedge hclk) begin
+    if (reassert_watch && !hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) reassert_busy_edges++;
+  end
+
+  task automatic fabric_reassert_case(logic [11:0] addr, bit missed, int reset_edge, real offset,
+                                      inout logic [31:0] pace, inout logic [31:0] irq_enable);
+    logic [31:0] mask;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] other;
+    logic [11:0] other_addr;
+    logic [31:0] other_expected;
+    logic [31:0] other_mask;
+    bit          writes [];
+    logic [11:0] addrs [];
+    logic [2:0]  sizes [];
+    logic [31:0] wdatas [];
+    logic [31:0] rdatas [];
+    int          resps [];
+    real         release_phase;
+    bit          taken;
+    string       name;
+    string       other_name;
+    string       where;
+
+    name = (addr == REG_PACE) ? "PACE" : "IRQ_ENABLE";
+    mask = (addr == REG_PACE) ? 32'hFFFF : 32'h7;
+    other_addr = (addr == REG_PACE) ? REG_IRQ_ENABLE : REG_PACE;
+    other_name = (addr == REG_PACE) ? "IRQ_ENABLE" : "PACE";
+    other_mask = (addr == REG_PACE) ? 32'h7 : 32'hFFFF;
+    release_phase = urange(50, 2400) * 0.001;
+    where = $sformatf("fabric reassert, new reset %0.3f ns before edge %0d, release at edge %0d (%s)", offset,
+                      reset_edge, missed ? 3 : 2,
+                      missed ? "rise 10 ps after edge 1" : $sformatf("rise %0.3f ns after an hclk edge", release_phase));
+
+    // Known values
+    reg_expect(REG_PACE, pace, 32'hFFFF, "PACE before a fabric reassert case");
+    reg_expect(REG_IRQ_ENABLE, irq_enable, 32'h7, "IRQ_ENABLE before a fabric reassert case");
+    previous = (addr == REG_PACE) ? pace : irq_enable;
+    other_expected = (addr == REG_PACE) ? irq_enable : pace;
+    do value = 32'(rand64()); while ((value & mask) == (previous & mask) || (addr == REG_PACE && value[15:0] == 16'h0));
+    writes = '{1'b1};
+    addrs = '{addr};
+    sizes = '{3'd2};
+    wdatas = '{value};
+
+    // Reset with no transfer outstanding
+    hcycles(urange(1, 3));
+    #(off_edge_ns + urange(0, 2000) * 0.001);
+    hresetn = 1'b0;
+    #(reset_ns);
+    @(posedge hclk);
+    if (missed) begin
+      #(period_h_ns - 0.05);
+      master_released = 1'b1;
+    end else begin
+      #(release_phase);
+      hresetn = 1'b1;
+    end
+    u_ahb.ahb_hsel = chance(50);
+
+    // The write, and the new reset in its data phase
+    taken = 1'b0;
+    fork
+      u_ahb.pipeline(1, writes, addrs, sizes, wdatas, rdatas, resps);
+      begin
+        @(posedge hclk);
+        if (missed) begin
+          #(0.01);
+          hresetn = 1'b1;
+          #(u_ahb.drive_delay);
+          master_released = 1'b0;
+        end
+        @(posedge hclk);
+        taken = ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_hready && ahb_haddr == addr;
+        repeat (reset_edge - 3) @(posedge hclk);
+        #(period_h_ns - offset);
+        u_ahb.reset_wdata_mask = mask;
+        u_ahb.reset_wdata_avoid = '{previous, value};
+        u_ahb.reset_wdata_random = 1'b1;
+        reassert_busy_edges = 0;
+        reassert_watch = 1'b1;
+        hresetn = 1'b0;
+        #(reset_ns);
+        hresetn = 1'b1;
+        reassert_watch = 1'b0;
+        u_ahb.reset_wdata_random = 1'b0;
+      end
+    join
+    if (!taken) fail($sformatf("%s: the address phase of the write of %s was not taken at edge 2", where, name));
+    if (resps[0] != 2) fail($sformatf("%s: the write of %s answered %0d, expected to be abandoned", where, name, resps[0]));
+
+    // Old or written value, the other register untouched
+    hcycles(20);
+    reg_read(addr, data);
+    reg_read(other_addr, other);
+    if ((data & mask) === (previous & mask)) begin
+      reassert_kept[reset_edge]++;
+    end else if ((data & mask) === (value & mask)) begin
+      reassert_taken[reset_edge]++;
+    end else begin
+      fail($sformatf("%s: %s reads %h, neither the old value nor the written one (old %h, written %h)", where, name, data,
+                     previous, value));
+    end
+    if ((other & other_mask) !== (other_expected & other_mask)) begin
+      fail($sformatf("%s: %s reads %h after a write of %s, expected %h", where, other_name, other, name, other_expected));
+    end
+    if (reassert_busy_edges > 2) begin
+      fail($sformatf("%s: ahb_hreadyout low or ahb_hresp high at %0d hclk edges of the reset, at most 2", where,
+                     reassert_busy_edges));
+    end
+    if (reassert_busy_edges > reassert_most_busy[reset_edge]) reassert_most_busy[reset_edge] = reassert_busy_edges;
+    if (addr == REG_PACE) pace = data;
+    else irq_enable = data;
+  endtask
+
+  // Both registers, both releases, each of the three edges and three
+  // offsets in the cycle
+  task automatic test_fabric_reassert();
+    logic [31:0] pace;
+    logic [31:0] irq_enable;
+    real offsets [3];
+    media_fast();
+    pace = 32'(urange(1, 65535));
+    open_engine(random_base(), 9, urange(0, 32'hFFFF_FFFF), 16'(pace));
+    irq_enable = 32'(urange(1, 7));
+    reg_write(REG_IRQ_ENABLE, irq_enable);
+    for (int target = 0; target < 2; target++) begin
+      for (int reset_edge = 3; reset_edge <= 5; reset_edge++) begin
+        for (int missed = 0; missed < 2; missed++) begin
+          // The earliest fall is 0.2 ns after the edge before, once the
+          // master has driven the write's HWDATA at 0.1 ns
+          offsets = '{0.25, period_h_ns - off_edge_ns, urange(300, 2200) * 0.001};
+          foreach (offsets[i]) begin
+            fabric_reassert_case(target ? REG_IRQ_ENABLE : REG_PACE, missed[0], reset_edge, offsets[i], pace, irq_enable);
+          end
+        end
+      end
+    end
+    for (int reset_edge = 3; reset_edge <= 5; reset_edge++) begin
+      note($sformatf({"fabric reassert, new reset before edge %0d: %0d kept the old value, %0d took the written one, ",
+                      "at most %0d hclk edges with ahb_hreadyout low or ahb_hresp high"}, reset_edge,
+                     reassert_kept[reset_edge], reassert_taken[reset_edge], reassert_most_busy[reset_edge]));
+    end
+  endtask
+
   // ==================================================================
   // Rate switching
   // ==================================================================
@@ -3135,7 +3293,7 @@ module lre_tb;
     codes_init();
     codes_self_test();
     rate_sel = 1'b0;
-    u_ahb.shared_bus = name == "fabric_release" || name == "fabric_reset";
+    u_ahb.shared_bus = name == "fabric_release" || name == "fabric_reset" || name == "fabric_reassert";
 
     // Free-running clocks with random phases
     fork
@@ -3171,22 +3329,23 @@ module lre_tb;
                    period_a_ns, u_clock.edges, u_clock.last_period));
 
     case (name)
-      "workload":       test_workload();
-      "read_stream":    test_read_stream();
-      "random":         test_random(1'b0);
-      "random_derated": test_random(1'b1);
-      "hazards":        test_hazards();
-      "conflicts":      test_conflicts();
-      "walk_full":      test_walk_full();
-      "recovery":       test_recovery();
-      "errors":         test_errors();
-      "registers":      test_registers();
-      "resets":         test_resets();
-      "rate_switch":    test_rate_switch();
-      "wrap":           test_wrap();
-      "fabric_release": test_fabric_release();
-      "fabric_reset":   test_fabric_reset();
-      default:          fail($sformatf("unknown test %s", name));
+      "workload":        test_workload();
+      "read_stream":     test_read_stream();
+      "random":          test_random(1'b0);
+      "random_derated":  test_random(1'b1);
+      "hazards":         test_hazards();
+      "conflicts":       test_conflicts();
+      "walk_full":       test_walk_full();
+      "recovery":        test_recovery();
+      "errors":          test_errors();
+      "registers":       test_registers();
+      "resets":          test_resets();
+      "rate_switch":     test_rate_switch();
+      "wrap":            test_wrap();
+      "fabric_release":  test_fabric_release();
+      "fabric_reset":    test_fabric_reset();
+      "fabric_reassert": test_fabric_reassert();
+      default:           fail($sformatf("unknown test %s", name));
     endcase
 
     wait_host_idle(20000, "end of test");

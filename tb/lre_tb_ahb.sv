@@ -103,6 +103,35 @@ module lre_tb_ahb
   // them at the edge where they are driven
   realtime drive_delay = 0.1;
 
+  // HWDATA in reset. AHB-Lite leaves HWDATA of a master in reset free, so
+  // with reset_wdata_random set the master drives a new random word at the
+  // fall of hresetn and after every hclk edge until the rise. Each word
+  // differs from both reset_wdata_avoid words in the bits of
+  // reset_wdata_mask.
+  bit          reset_wdata_random;
+  logic [31:0] reset_wdata_mask = '1;
+  logic [31:0] reset_wdata_avoid [2];
+
+  function automatic logic [31:0] reset_wdata();
+    logic [31:0] value;
+    do value = 32'(rand64());
+    while ((value & reset_wdata_mask) == (reset_wdata_avoid[0] & reset_wdata_mask)
+           || (value & reset_wdata_mask) == (reset_wdata_avoid[1] & reset_wdata_mask)
+           || value == ahb_hwdata);
+    return value;
+  endfunction
+
+  always @(negedge hresetn) begin
+    if (reset_wdata_random) begin
+      ahb_hwdata = reset_wdata();
+      while (!hresetn) begin
+        @(posedge hclk or posedge hresetn);
+        #(drive_delay);
+        if (!hresetn) ahb_hwdata = reset_wdata();
+      end
+    end
+  end
+
   function automatic void drive_address(bit write, logic [11:0] addr, logic [2:0] size);
     ahb_hsel = 1'b1;
     ahb_htrans = NONSEQ;
