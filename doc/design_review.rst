@@ -16,7 +16,10 @@ testbench run, model or flow run that covers it. Testbench runs are named
 by their ``+test=`` argument. R21 was found after release 1.0.1 by the
 message model with wrapping sequence numbers. Release 1.0.1 keeps the
 fault. Its fix is the walker patch, made as an ECO in release 1.1 and
-taken through the whole flow in release 1.2 (run r11).
+taken through the whole flow in release 1.2 (run r11). R22 was found in
+the AHB slave after release 1.2, and R23 in the repair of R22 after
+release 1.3. Their fixes are the second and third patches, each taken
+through the whole flow (runs r12 and r14).
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +199,17 @@ taken through the whole flow in release 1.2 (run r11).
        netlist-fabric-release netlist-fabric-release-case``); the port
        check of ``ahb_hreadyout`` in every run; the four-state reset check
        on the routed netlist
+   * - R23
+     - A write taken at the second ``hclk`` edge after ``hresetn`` rose,
+       with ``hresetn`` asserted again before the third, was still passed
+       to the core at the third edge, because the two edges that hold the
+       slave out of reset ran on through the new reset. It carried the
+       ``ahb_hwdata`` that the master, reset in the data phase, drove then,
+       so ``PACE`` or ``IRQ_ENABLE`` took a value that no master wrote.
+     - serious
+     - An access reaches the core, and takes ``ahb_hwdata``, only once the
+       synchronizer output has risen, so one that a new ``hresetn`` cuts
+       is abandoned (8.4). The change is the third patch in ``eco/``.
+     - ``fabric_reassert`` on the patched RTL and its routed netlist, and
+       on release 1.3's RTL, where it fails (``make fabric-release
+       fabric-window-case netlist-fabric-release``)

@@ -103,11 +103,10 @@ Every access is a single 32-bit word. The slave does not read
 ``ahb_htrans[0]``, so a burst is served as a run of single transfers and
 every protection and lock type is served alike.
 
-While ``hresetn`` is low the slave behaves as the AMBA 3 AHB-Lite Protocol
-Specification, section 7.1.2, requires, and it takes every address phase
-from the first ``hclk`` edge after ``hresetn`` rises. Section 8.4 of the
-specification gives the slave's reset and release, and section 9 gives the
-response to other transfer sizes and the behaviour of ``ahb_irq``.
+Section 8.4 of the specification gives the slave's outputs while
+``hresetn`` is low, its release and the limits of both, and section 9
+gives the response to other transfer sizes and the behaviour of
+``ahb_irq``.
 
 1.7 Scan (east edge)
 --------------------

@@ -616,11 +616,14 @@ is low. From the first ``hclk`` edge after ``hresetn`` rises, the slave
 takes every address phase. A transfer taken before the fabric
 synchronizer releases holds the slave out of reset for two ``hclk``
 edges, which cover the release, and it is served with wait states or
-answered with ERROR like any other transfer.
+answered with ERROR like any other transfer. Its access reaches the core
+only once the synchronizer output has risen, so an access that a new
+``hresetn`` cuts before then never reaches the core and takes no
+``ahb_hwdata`` driven in that reset.
 
 Two limits follow from this. If ``hresetn`` falls again within two
-``hclk`` edges of such a transfer, the slave finishes those two edges
-before it returns to idle, so ``ahb_hreadyout`` can be low, or
+``hclk`` edges of such a transfer, the slave stays out of reset until
+those two edges have passed, so ``ahb_hreadyout`` can be low, or
 ``ahb_hresp`` high for an ERROR response, for up to two ``hclk`` cycles
 of that reset. At power-up the two flops that mark such a transfer start
 unknown, so ``ahb_hreadyout`` and ``ahb_hresp`` are defined from the
