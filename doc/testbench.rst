@@ -568,8 +568,8 @@ cycle after ``hresetn`` rises, and the slave cannot refuse an address
 phase. Edge 1 is the first ``hclk`` rising edge after the rise. The
 fabric reset synchronizer releases at edge 2, or at edge 3 when the rise
 falls in its setup window, so an address phase at edges 1 to 3 can meet
-the slave before, at and after its release. Both runs put the slave
-behind the interconnect of section 2.4.
+the slave before, at and after its release. The three runs put the
+slave behind the interconnect of section 2.4.
 
 ===================================  ==========================================================
 Run                                  Coverage
@@ -581,6 +581,8 @@ Run                                  Coverage
                                      with the engine open: six resets with no transfer to the
                                      slave, four in a wait state of a word read or write, two
                                      in the first cycle of an ERROR response
+``+test=fabric_reassert +seed=16``   a write taken at edge 2 and cut by a new ``hresetn``
+                                     before edge 3, 4 or 5: 36 cases with the engine open
 ===================================  ==========================================================
 
 In ``fabric_release`` the master is idle when ``hresetn`` falls, and the
@@ -623,31 +625,55 @@ end abandoned, and ``PACE`` must then hold its old value or, after a
 write, the written one. Each reset is followed by a read of ``PACE``,
 whose address phase falls in the first cycles after the release.
 
-``make fabric-release`` runs both in the simulator on the RTL copy that
-``make eco-rtl`` writes, and passes only with ``BENCH PASS`` from both.
+In ``fabric_reassert`` a single write of a new value to ``PACE`` or
+``IRQ_ENABLE`` has its address phase taken at edge 2, with the release
+at edge 2 or at edge 3 as in ``fabric_release``. ``hresetn`` falls again
+before edge 3, 4 or 5, at 0.25 ns before the edge, 0.2 ns after the edge
+before it or at a random point between, and stays low for 40 ns. The
+master is idle in that reset and drives a new random ``ahb_hwdata`` at
+the fall and 0.1 ns after every ``hclk`` edge, never the old or the
+written value. The write must end abandoned, and 20 cycles after the
+release the register must read its old value or the written one, and the
+other register its old value. ``ahb_hreadyout`` may be low, or
+``ahb_hresp`` high, at two ``hclk`` edges of the new reset at most.
+Each register, edge, release and offset gives one case.
+
+``make fabric-release`` runs the three in the simulator on the RTL copy
+that ``make eco-rtl`` writes, and passes only with ``BENCH PASS`` from
+each. ``make fabric-window-case`` runs ``fabric_reassert`` on release
+1.3's RTL, the frozen RTL with the first two patches, and passes only if
+it fails with a register that reads neither value.
 ``make fabric-release-case`` runs them on release 1.2's RTL, the frozen
 RTL with the walker patch alone, and passes only if each fails with its
 own message: a write answered OKAY without effect or a read that returns
 the value read before the reset, and ``ahb_hreadyout`` 0 while
-``hresetn`` is low. ``make netlist-fabric-release`` runs both on a
+``hresetn`` is low. ``make netlist-fabric-release`` runs the three on a
 routed netlist with the cell models of the four-state reset check, and
-``make netlist-fabric-release-case`` on r09's routed netlist, whose
-slave is the frozen one, where each must fail with the same message.
-``make walker-property`` runs them with the walker property bound,
-which they never evaluate. Neither runs with the age probe or the
+``make netlist-fabric-release-case`` the first two on r09's routed
+netlist, whose slave is the frozen one, where each must fail with the
+same message. ``make netlist-fabric-window-case`` runs
+``fabric_reassert`` on a routed netlist of release 1.3 given by
+``NETLIST_WINDOW_CASE``, which no target of this tree builds.
+``make walker-property`` runs the three with the walker property bound,
+which they never evaluate. None of them runs with the age probe or the
 walker mutants.
 
 The results of one run of each in the simulator are listed below.
 
-==================  =============  ============================================  ==================================
-Run                 Simulated      Block's current RTL                           Release 1.2
-==================  =============  ============================================  ==================================
-``fabric_release``  5.74 us        ``BENCH PASS``, every first transfer served   a read of ``PACE`` at edge 1
-                                   or answered ERROR as required                 answered OKAY with the value read
-                                                                                 before the reset
-``fabric_reset``    1.45 us        ``BENCH PASS``                                ``ahb_hreadyout`` 0 from the fall
-                                                                                 of ``hresetn``
-==================  =============  ============================================  ==================================
+====================  =============  ============================================  ==================================
+Run                   Simulated      Block's current RTL                           Earlier release
+====================  =============  ============================================  ==================================
+``fabric_release``    5.74 us        ``BENCH PASS``, every first transfer served   1.2: a read of ``PACE`` at edge 1
+                                     or answered ERROR as required                 answered OKAY with the value read
+                                                                                   before the reset
+``fabric_reset``      1.45 us        ``BENCH PASS``                                1.2: ``ahb_hreadyout`` 0 from the
+                                                                                   fall of ``hresetn``
+``fabric_reassert``   8.36 us        ``BENCH PASS``; before edge 3 every case      1.3: every case before edge 3
+                                     keeps the old value, before edge 4 six keep   takes the ``ahb_hwdata`` of the
+                                     it and six take the written one, before       new reset (first: ``PACE`` reads
+                                     edge 5 all twelve take the written one; at    0x333B, old 0x48E6, written
+                                     most two busy edges                           0x603E)
+====================  =============  ============================================  ==================================
 
 4 Debug options
 ===============
