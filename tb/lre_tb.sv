@@ -2819,7 +2819,11 @@ module lre_tb;
         for (int missed = 0; missed < 2; missed++) begin
           // The earliest fall is 0.2 ns after the edge before, once the
           // master has driven the write's HWDATA at 0.1 ns
-          offsets = '{0.25, period_h_ns - off_edge_ns, urange(300, 2200) * 0.001};
+          // Element by element: one simulator takes a product with an
+          // integer inside an assignment pattern as an integer
+          offsets[0] = 0.25;
+          offsets[1] = period_h_ns - off_edge_ns;
+          offsets[2] = urange(300, 2200) * 0.001;
           foreach (offsets[i]) begin
             fabric_reassert_case(target ? REG_IRQ_ENABLE : REG_PACE, missed[0], reset_edge, offsets[i], pace, irq_enable);
           end
@@ -2827,9 +2831,10 @@ module lre_tb;
       end
     end
     for (int reset_edge = 3; reset_edge <= 5; reset_edge++) begin
-      note($sformatf({"fabric reassert, new reset before edge %0d: %0d kept the old value, %0d took the written one, ",
-                      "at most %0d hclk edges with ahb_hreadyout low or ahb_hresp high"}, reset_edge,
-                     reassert_kept[reset_edge], reassert_taken[reset_edge], reassert_most_busy[reset_edge]));
+      note($sformatf("fabric reassert, new reset before edge %0d: %0d kept the old value, %0d took the written one",
+                     reset_edge, reassert_kept[reset_edge], reassert_taken[reset_edge]));
+      note($sformatf("fabric reassert, new reset before edge %0d: at most %0d hclk edges with a busy slave", reset_edge,
+                     reassert_most_busy[reset_edge]));
     end
   endtask
 
