@@ -397,6 +397,9 @@ Run                                             Verdict
 ``--release`` again, on a rebuild from a        SIGNOFF FAIL, the same 29 groups
 clean checkout of commit 3ac0171                passed, 27 figures matched, the same
                                                 32 registers undecided
+``--only equiv`` with signoff 1.6d, on r10      SIGNOFF PARTIAL, equiv OPEN, 19,579
+rebuilt at commit c64cd3f, byte for byte        registers proved and the same 32
+                                                undecided, in 231 s
 ==============================================  ========================================
 
 The release run of release 1.1 (``signoff run signoff/lre_eco1.toml
