@@ -160,6 +160,55 @@ proc tap_forwarded_clock {} {
 }
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Setup repair in placement can take out the buffer that placement put
+# at an input and join the port straight to logic, as it did to twelve
+# fg_req_* inputs in r14. Each signal port keeps a buffer or inverter
+# as its only cell, so a port whose net reaches another cell gets a
+# buffer again. Clock ports are buffered in placement, and the test
+# controls are held by case analysis in every mode, so neither switches.
+set port_buffer BUFx4f_ASAP7_75t_SL
+set held_ports  {scan_en test_mode}
+
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set steady_ports [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set steady_ports [get_full_name $source] 1
+    }
+  }
+  foreach port $::held_ports {
+    dict set steady_ports $port 1
+  }
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set port [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $steady_ports $port]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]+} $port _ base
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::port_buffer \
+      -buffer_name ${base}_port_buffer -net_name ${base}_port_buffered
+    lappend buffered $port
+  }
+  puts "eco: [llength $buffered] ports buffered again: $buffered"
+  return [llength $buffered]
+}
+
+# ------------------------------------------------------------------
 # Repair with the routed cells held in place
 # ------------------------------------------------------------------
 
@@ -180,6 +229,7 @@ proc repair_routed {hold_margin worst_hold} {
 
   global_route -start_incremental
   set tapped [tap_forwarded_clock]
+  buffer_bare_ports
   if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
   }
