@@ -57,19 +57,19 @@ The keep-out holds no cells and no routing below M6.
 from the fabric and ``scan_clk`` from the tester. The constraints assume a
 ``BUFx8_ASAP7_75t_R`` drive on each clock pin. Insertion delay inside the
 block is at most 380 ps from the PLL pins in both functional modes, and
-skew at most 60 ps. The table below gives the figures of run r12
-(release 1.3), late arrivals with the block's derates on the extracted
+skew at most 60 ps. The table below gives the figures of run r14
+(release 1.4), late arrivals with the block's derates on the extracted
 clock nets, with the 38 macro clock pins among the sinks.
 
 =======  ======  ==============  ==========  ===========
 Mode     Corner  Insertion (ps)  Skew (ps)   Mux output
 =======  ======  ==============  ==========  ===========
-full     SS      352.2           32.0        102.2
-full     FF      229.2           20.3        60.4
-derated  SS      350.8           32.0        100.8
-derated  FF      228.2           20.3        59.5
-shift    SS      307.2           32.0        57.1
-shift    FF      201.3           20.3        32.5
+full     SS      356.3           39.6        98.9
+full     FF      236.0           29.0        58.4
+derated  SS      352.1           39.6        94.7
+derated  FF      233.4           29.0        55.8
+shift    SS      313.8           39.6        56.4
+shift    FF      209.7           29.0        32.2
 =======  ======  ==============  ==========  ===========
 
 2.2 Forwarded core clock
@@ -83,15 +83,15 @@ engine knows when its mux switches. The port is driven by a
 brings it to the mean clock arrival of the 4,531 port registers, so the
 neighbours' tree starts from the arrival that the port budgets count
 from. The constraints load the pin with 10 fF. The table below gives the
-balance on run r12, in ps from the PLL pin.
+balance on run r14, in ps from the PLL pin.
 
 =======  ======  ==================  ===================  ============  ==========
 Mode     Corner  Registers earliest  Registers mean, max  core_clk_out  Difference
 =======  ======  ==================  ===================  ============  ==========
-full     SS      334.2               343.6, 351.0         351.4         +7.9
-full     FF      213.4               222.4, 229.0         227.9         +5.5
-derated  SS      332.7               342.1, 349.5         350.0         +7.9
-derated  FF      212.5               221.4, 228.0         226.9         +5.5
+full     SS      331.0               339.6, 356.2         348.3         +8.7
+full     FF      212.9               220.3, 235.8         225.6         +5.3
+derated  SS      326.8               335.3, 352.0         344.1         +8.7
+derated  FF      210.3               217.7, 233.2         223.0         +5.3
 =======  ======  ==================  ===================  ============  ==========
 
 A neighbour whose own tree adds insertion ``L`` after ``core_clk_out``
@@ -100,12 +100,12 @@ mean. Its outputs must reach the engine's inputs within the budgets of
 section 3 counted from that mean, and its inputs see the engine's
 outputs at the same reference.
 
-The duty cycle at full rate on run r12, from the extracted clock nets at
-SS with the late and early derates set against each other, is 422.0 ps
-high and 406.9 ps low at the mux output, 433.6 and 392.7 ps at
-``core_clk_out``, and at least 390.8 ps low at the register clock pins.
-At FF the figures are 418.3 and 412.3 ps at the mux output and 428.6 and
-399.1 ps at ``core_clk_out``. The clock gates need a pulse of 58.3 ps at
+The duty cycle at full rate on run r14, from the extracted clock nets at
+SS with the late and early derates set against each other, is 422.2 ps
+high and 406.7 ps low at the mux output, 433.3 and 392.4 ps at
+``core_clk_out``, and at least 389.3 ps low at the register clock pins.
+At FF the figures are 418.2 and 412.5 ps at the mux output and 428.2 and
+399.1 ps at ``core_clk_out``. The clock gates need a pulse of 54.1 ps at
 SS, and the macros' views give none.
 
 2.3 Rate switching
@@ -175,10 +175,10 @@ straps of their own. Only M6 and above cross the keep-out.
 
 Static IR drop is at most 2% of the supply on each rail at the full-rate
 workload. With every M9 strap held at the supply, the flow's analysis of
-run r12 reads 1.08% on ``VDD`` and 1.04% on ``VSS`` (run r09: 1.07% and
-0.97%). The drop of the
-chip's grid down to the block's straps adds to it, so the chip's share
-is the remainder of the 2%, about 0.9% on each rail. The macro powers
+run r14 reads 1.28% on ``VDD`` and 1.09% on ``VSS`` (run r09: 1.07% and
+0.97%). The drop of the chip's grid down to the block's straps adds to
+it, so the chip's share is the remainder of the 2%, about 0.7% on
+``VDD`` and 0.9% on ``VSS``. The macro powers
 used in analysis are 4, 5 and 7 mW for each 128x64, 256x64 and 64x256
 macro at full rate, which are estimates, and so are the drop figures.
 
@@ -241,24 +241,27 @@ with ``-reference_pin``. Read on the final database, the hand-off SDC
 gives the same slack as the committed constraints in every mode and
 corner.
 
-For release 1.3 the views are written from the final database of run
-r12 into ``build/respin/handoff`` and read back there (``make
+For release 1.4 the views are written from the final database of run
+r14 into ``build/respin/handoff`` and read back there (``make
 respin-checks``). ``make handoff-compare`` compares them with the views
 of run r09 (release 1.0.1). The LEF abstract is equal to r09's, with no
 difference of outline, pin, layer or obstruction, so the chip's
 floorplan and routing over the block do not change. The Liberty models
-hold the same 1,402 pins and 2,764 arcs, each scan output launched by
-the same clock as in r09, but their figures follow the new placement,
-clock tree and repair, and they differ from r09's as listed below.
+hold the same 1,402 pins and 2,764 arcs, but their figures follow the
+new placement, clock tree and repair, and they differ from r09's as
+listed below.
 
-- The largest arc moves are on input setup constraints (``scan_in[6]``
-  by -158.0 ps and ``fg_req_data[142]`` by -141.5 ps at SS) and on
-  clock-to-output arcs (``ahb_hrdata[29]`` by +130.9 ps at SS and
-  +60.4 ps at FF). Each port keeps its budget of section 3 (sign-off
-  ``slack`` and port checks on r12).
-- The repair moved the first buffer of several ``mem_rsp_data`` inputs
-  away from their pins, toward the egress stage, so those pins carry up
-  to 29.7 fF (``mem_rsp_data[134]``), against under 1.2 fF in r09. The
+- The largest arc moves are on clock-to-output arcs of the AHB slave
+  (``ahb_hresp`` by +198.2 ps at SS, ``ahb_hrdata[15]`` by +99.1 ps at
+  FF). Each port keeps its budget of section 3 (sign-off ``slack`` and
+  port checks on r14).
+- ``scan_out[3]`` ends a chain on a flop of the core clock, so in the
+  ``full`` and ``derated`` models it is launched by ``clk_pll_a``, where
+  r09's is launched by ``hclk``. Scan outputs are timed in ``shift``,
+  where every chain runs on ``scan_clk``.
+- Input pins carry up to 30.1 fF (``test_mode``), and 283 inputs more
+  than 5 fF, because the repair placed their first buffer away from the
+  pin (r09: up to 26.2 fF on ``ahb_hwdata[17]``, 204 inputs). The
   budgets include this load with the constraints' ``BUFx4_ASAP7_75t_R``
   drive, and the chip's driver must be at least that strong.
 
@@ -268,10 +271,10 @@ a 40 ps input slew and a 4 fF load.
 ==============  ==================  ======================================
 Model           Largest move (ps)   Pin and arc
 ==============  ==================  ======================================
-full, SS        -154.4              ``scan_in[6]`` setup
-full, FF        -66.8               ``scan_in[6]`` setup
-derated, SS     -158.0              ``scan_in[6]`` setup
-derated, FF     -68.9               ``scan_in[6]`` setup
+full, SS        +198.2              ``ahb_hresp`` clock to output, fall
+full, FF        +99.1               ``ahb_hrdata[15]`` clock to output
+derated, SS     +198.2              ``ahb_hresp`` clock to output, fall
+derated, FF     +99.1               ``ahb_hrdata[15]`` clock to output
 ==============  ==================  ======================================
 
 For release 1.1 the views are written from the final database of the
@@ -284,7 +287,7 @@ models; the minimum periods of the SS models grew by 11.1 ps. On r10 the inserti
 skew of section 2 are the same to 0.1 ps (``make eco-checks``), and
 the flow's drop analysis in the final stage of r10 reads 1.07% on
 ``VDD`` and 0.97% on ``VSS`` again, as sign-off reads 1.02% and 0.96%
-on both runs. The figures of sections 2 and 5 are those of r12.
+on both runs. The figures of sections 2 and 5 are those of r14.
 
 7 Known limits
 ==============

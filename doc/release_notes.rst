@@ -41,6 +41,9 @@ layout run and the sign-off configuration of each.
 =======  ==============================  ====================================  ===========================
 Release  RTL                             Layout                                Configuration
 =======  ==============================  ====================================  ===========================
+1.4      ``rtl/`` with the walker patch  r14, the whole flow on r09's          ``signoff/lre_respin.toml``
+         and both patches of the AHB     floorplan and signal pins
+         slave
 1.3      ``rtl/`` with the walker patch  r12, the whole flow on r09's          ``signoff/lre_respin.toml``
          and the AHB slave's repair      floorplan and signal pins
 1.2      ``rtl/`` with the walker patch  r11, the whole flow on r09's          ``signoff/lre_respin.toml``
@@ -77,10 +80,10 @@ corner.
 ============
 
 From a clean checkout with the tools of ``tools/README.rst`` installed,
-``make signoff`` applies both patches of ``eco/`` to a copy of the RTL,
+``make signoff`` applies the three patches of ``eco/`` to a copy of the RTL,
 then builds two layouts side by side: r09, whose routed DEF is the start
 of the frozen check and the source of the respin's pin list, and the
-respin of the current release (r12) to GDS. It then runs the whole
+respin of the current release (r14) to GDS. It then runs the whole
 sign-off command on ``lre_respin`` beside the respin's own checks and
 proofs (``make respin-checks respin-eqcheck-routed eco-eqcheck``). Both
 run whatever the verdict of the other, and the target fails at its end
@@ -93,16 +96,107 @@ which the RTL of the earlier releases fails. Their layouts, sign-off
 targets and checks (``make signoff-lre``, ``make signoff-eco1``, the
 walker ECO's chain and the respin r11 with the walker patch alone) stay
 in the tree and are run at commit c64cd3f, the release commit of 1.2.
+The testbench also holds the slave to the release window of release
+1.4, which release 1.3's RTL fails, so the respin of release 1.3 (r12)
+and its sign-off are run at commit 383f78a, its release commit.
 ``build`` may be a link to a scratch folder. ``make ci`` is the test
 command of a landing. The flow runs at fixed thread counts, and builds
 from clean checkouts have given the routed netlists and DEFs of r09,
-r10 and r11 again byte for byte (sections 6.9 and 7.1, and section 8 of
+r10 and r11 again byte for byte (sections 7.9 and 8.1, and section 8 of
 the record of run r11).
 
-4 Release 1.3
+4 Release 1.4
 =============
 
 4.1 Contents
+------------
+
+Release 1.4 is run r14, a respin like releases 1.2 and 1.3. Its RTL is
+the RTL of release 1.0.1 in ``rtl/`` with the three patches of
+``eco/``, which ``make eco-rtl`` applies in order to a copy in
+``build/eco1/rtl``: the walker patch of release 1.1,
+``eco/lre_regs_fabric_release.patch`` of release 1.3 and
+``eco/lre_regs_release_window.patch``. The patched RTL is synthesized
+(``make eco-synth``, 83,405 cells without the macros) and taken through
+every stage of the flow into ``build/respin`` (``make respin-layout``)
+on r09's floorplan and signal pins, so the block keeps the abstract of
+release 1.0.1.
+
+In release 1.3 a transfer taken before the fabric reset synchronizer
+released held the slave out of reset for two ``hclk`` edges, even when
+``hresetn`` was asserted again inside them. A write whose address phase
+came at the second edge after ``hresetn`` rose, cut by a new ``hresetn``
+before the third, was then passed to the core with the ``ahb_hwdata``
+that the reset master drove, so ``PACE`` or ``IRQ_ENABLE`` took a value
+that no master wrote. In release 1.4 an access reaches the core, and
+takes ``ahb_hwdata``, only once the synchronizer output has risen, so
+such an access is abandoned, and a transfer taken before the release is
+still served (section 8.4 of the specification). ``ahb_hreadyout`` is
+low, or ``ahb_hresp`` high, for at most two ``hclk`` cycles of such a
+reset, as in release 1.3. The run ``fabric_reassert`` of the top-level
+testbench fails on release 1.3's RTL and routed netlist and passes on
+release 1.4's (section 3.3 of the testbench notes).
+
+The flow's ECO stage on the routed database now gives a buffer back to
+a signal port that setup repair in placement joined straight to logic.
+In r14 it buffered twelve ``fg_req_*`` inputs, which sign-off's
+electrical check failed in the first run on r14. On r09 it finds no
+such port, and r09's layout is the same byte for byte.
+
+Release 1.4 changes no port, pin or register, and its abstract equals
+r09's. The interface specification's section 1.6 now refers to section
+8.4 of the specification for the slave's behaviour in and after
+``hresetn``. Its hand-off views are built from r14's database by ``make
+respin-checks`` into ``build/respin/handoff`` and read back there. The
+record of the run is ``runs/r14_release_window.rst``.
+
+4.2 Sign-off and results
+------------------------
+
+Sign-off is the installed ``signoff`` command with the configuration
+``signoff/lre_respin.toml``, in the modes ``full``, ``derated`` and
+``shift``, each at SS, FF and typical, at the limits of release 1.0.1,
+with the design description and the synthesis of the patched RTL. Its
+frozen check holds ports, pins, pin order and outline to r09's routed
+DEF. Besides the bench of the design description it runs ``wrap``, the
+walker-age probe with ``+limit_candidate`` and the three runs of the
+AHB slave.
+
+The whole sign-off run with ``--record`` on r14 ended in **SIGNOFF
+PASS** with 29 groups passed, in 43 minutes at ``-j 12``, and the
+respin's own checks and both proofs passed beside it. The equivalence
+check decided all 19,613 registers of the routed netlist against the
+patched RTL's synthesis, and the frozen check found no change of ports,
+pins, pin order or outline. No row of ``signoff/pending`` names
+``lre_respin``. The table below gives the main results, and section 4
+of the record of run r14 gives every mode and corner.
+
+===============================  ==================  ====================================
+Target                           Limit               Result on r14
+===============================  ==================  ====================================
+Setup slack, full rate at SS     0                   +34.1 ps
+Setup slack, derated at SS       0                   +34.2 ps
+Setup slack, shift at SS         0                   +226.7 ps
+Hold slack at FF, every mode     0                   +13.6 ps
+Hold slack at SS, every mode     0                   +34.7 ps
+Insertion delay, full, derated   380 ps              356.3 ps, 352.1 ps (own check)
+Skew, both modes                 60 ps               39.6 ps (own check)
+SLVT share of cells              25%                 11.1% (own check)
+Routed utilization               62%                 62.29% (layout check)
+Placed cells                     about 85,000        96,447 (83,405 synthesized)
+Static IR drop per rail          2%                  1.02% VDD, 0.96% VSS (estimate)
+Mutants caught                   26 of 30, 14 of 20  29 of 30, 20 of 20
+Line and branch coverage         90%                 99.56%, 99.09%
+===============================  ==================  ====================================
+
+The release run of release 1.4, ``make signoff RELEASE=1`` from a clean
+checkout of the release commit as one command, has not been made yet,
+so release 1.4 is not yet signed off.
+
+5 Release 1.3
+=============
+
+5.1 Contents
 ------------
 
 Release 1.3 is run r12, a respin like release 1.2. Its RTL is the RTL of
@@ -141,9 +235,11 @@ ERROR of an unsupported size with no effect, ``ahb_irq`` in fabric
 reset, when the counters move, the neighbours' valid signals and unique
 host read tags. Its hand-off views are built from r12's database by
 ``make respin-checks`` into ``build/respin/handoff`` and read back
-there. The record of the run is the record of run r12.
+there. The record of the run is the record of run r12. Release 1.3
+keeps the fault of the release window that release 1.4 mends (section
+4.1).
 
-4.2 Sign-off and results
+5.2 Sign-off and results
 ------------------------
 
 Sign-off is the installed ``signoff`` command with the configuration
@@ -195,10 +291,10 @@ any layout, because the parallel build of r09 hashed its netlist before
 synthesis had written it. Commit 383f78a orders the two and changes
 nothing else that the build reads.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.2 is run r11, the respin. Its RTL is that of release 1.1: the
@@ -261,7 +357,7 @@ the respin's layout. Its hand-off views are built from r11's database
 by ``make respin-checks`` into ``build/respin/handoff`` and read back
 there. The record of the run is the record of run r11.
 
-5.2 Sign-off and results
+6.2 Sign-off and results
 ------------------------
 
 Sign-off is the installed ``signoff`` command with the configuration
@@ -308,16 +404,16 @@ RELEASE=1`` from a clean checkout of the release commit as one command,
 was never made: the fault of the AHB slave at ``hresetn`` was found
 first, and release 1.3 takes its place. Release 1.2 is not signed off.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Contents
+7.1 Contents
 ------------
 
 Release 1.1 is commit 42fbb18, on run r10. It is release 1.0.1 with one
 functional ECO of the log walker, made on the routed database of
 release 1.0.1 (run r09), and it closes the walker fault that release
-1.0.1 still has (section 6.4). Its layout has 98,501 placed cells.
+1.0.1 still has (section 7.4). Its layout has 98,501 placed cells.
 
 It adds to release 1.0.1 (commit 54cdd7d) the patch of the walker, the
 ECO stage on r09's routed database, the sign-off configuration of the
@@ -332,7 +428,7 @@ after 42fbb18 up to c60d494 add the release notes, the release run to
 the run records, the release statement of the README, a note on the
 ECO's hand-off views in the integration notes, and two checks to ``make
 eco-checks``: the frozen flow's layout check on the ECO's DEF (section
-6.2) and the gate-level limit-candidate run (section 6.8). None of them
+7.2) and the gate-level limit-candidate run (section 7.8). None of them
 changes a file that the build or sign-off reads.
 
 The table below lists what the release holds and where it is kept.
@@ -369,7 +465,7 @@ periods of the SS models grew by 11.1 ps, since the worst internal path
 now ends at ``highest_superseding[31]``. Section 6 of the integration
 notes lists the views with the margins that each model holds.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Sign-off is the installed ``signoff`` command with the configuration
@@ -404,7 +500,7 @@ rebuilt at commit c64cd3f, byte for byte        registers proved and the same 32
 
 The release run of release 1.1 (``signoff run signoff/lre_eco1.toml
 --release -j 4``) was made at the start of a session on commit 42fbb18,
-on the build of r09 and r10 described in section 6.9, and took 2 hours
+on the build of r09 and r10 described in section 7.9, and took 2 hours
 43 minutes. It holds every bar of a release: nothing that sign-off
 judges may be open, and every figure must match the one recorded in
 ``runs/signoff.csv``. It passed 29 groups, among them lock, frozen,
@@ -422,12 +518,12 @@ figures matched), and failed one item:
    antenna, rebuilt, levels, faults
 
 The failed item is the one row ``lre_eco1:equiv:registers`` of
-``signoff/pending``, a row of the sign-off command (section 6.8). Its
+``signoff/pending``, a row of the sign-off command (section 7.8). Its
 figure is 32 of 19,611 registers undecided, all of them the intake's
 CRC record, which the ECO does not touch. Sign-off lists it as open,
 and a release run allows nothing open, so the verdict is SIGNOFF FAIL
 and **release 1.1 is not signed off**. eqcheck's two proofs and
-sign-off's ``rtl`` check stand in for the item (section 6.8). Every
+sign-off's ``rtl`` check stand in for the item (section 7.8). Every
 other check of the configuration passed at the limits of release 1.0.1.
 Antenna, rebuilt, levels and faults had nothing to judge, because the
 kit has no antenna rules, there is no rebuilt view and no listed fault,
@@ -447,7 +543,7 @@ eco-checks`` with it passed again on r10 at commit 89842e5. eqcheck
 proves the ECO's routed netlist equal to the patched RTL's synthesis,
 and that equal to the patched RTL.
 
-6.3 Results against the targets
+7.3 Results against the targets
 -------------------------------
 
 The table below gives every target of the specification against the
@@ -500,7 +596,7 @@ egress hold in flip-flops the data that one beat a cycle needs.
 Section 14 of the specification gives the count by unit. The workload
 power is 279.3 mW (estimate).
 
-6.4 The walker fault
+7.4 The walker fault
 --------------------
 
 Release 1.0.1's walker keeps its highest superseding number from one
@@ -522,7 +618,7 @@ passes on the patched RTL, and the gate-level probe (``make
 netlist-walker-age``), forced by the registers' netlist names, fails on
 r09's routed netlist and passes on the ECO's.
 
-6.5 The RTL change
+7.5 The RTL change
 ------------------
 
 When a checkpoint is formed, a kept superseding number that lies before
@@ -550,7 +646,7 @@ three are equivalent (section 2.7 of the testbench notes). Row R21 of
 the design review gives the failing case, its severity, the fix and its
 test.
 
-6.6 The ECO
+7.6 The ECO
 -----------
 
 The ECO is a make stage after r09's final stage (``make eco-final
@@ -622,7 +718,7 @@ in ``runs/signoff.csv``, the cell area grew by 0.14%, the wire length by
 are those of the patched RTL's synthesis, which the layout of r10 does
 not use.
 
-6.7 Build and checks
+7.7 Build and checks
 --------------------
 
 ``signoff/lre_setup.toml`` holds the modes, ports, macros, inserted
@@ -650,7 +746,7 @@ patched RTL. The checks that need only the sources ran beside synthesis
 and the layout, each step at its own pinned thread count, so the
 layouts were the same byte for byte as those of a serial build.
 
-6.8 Open items and known limits
+7.8 Open items and known limits
 -------------------------------
 
 At release 1.1 ``signoff/pending`` held two rows:
@@ -693,7 +789,7 @@ release 1.2 too stand in the README.
   9, and only seed 3 met one, so a change in the netlist's timing of the
   walker could need it found again. From commit 8310bde on, the probe
   makes the case itself on every netlist, r10's among them (section
-  4.1).
+  6.1).
 - The patched walker cannot leave a kept number that has already aged
   to 2^31, which it can no longer reach. The reference model drops an
   accepted kept number, a coarser rule that gives the same checkpoints
@@ -730,7 +826,7 @@ release 1.2 too stand in the README.
   the own checks and both proofs (``make eco-checks eco-eqcheck
   eco-eqcheck-routed``, 58 minutes, all passed).
 
-6.9 Rebuilding
+7.9 Rebuilding
 --------------
 
 At release 1.1, ``make signoff`` synthesized the RTL, took it through
@@ -770,10 +866,10 @@ folder and no other run on the machine, passed in 41 minutes (2,446
 s), against an aim of 30 that the ECO stage may exceed by its own time,
 with r09's DEF and r10's routed netlist byte for byte.
 
-7 Release 1.0.1
+8 Release 1.0.1
 ===============
 
-7.1 Contents and sign-off
+8.1 Contents and sign-off
 -------------------------
 
 Release 1.0.1 is commit 54cdd7d, on run r09, judged by the
@@ -801,14 +897,14 @@ checkout of that commit, with an empty home folder and the release run
 beside it, passed in 31 minutes (1,866 s) with r09's routed netlist and
 DEF byte for byte. The record of run r09 gives the release run.
 
-Release 1.0.1 keeps the walker fault of section 7.4, which the message
+Release 1.0.1 keeps the walker fault of section 8.4, which the message
 model found, and is therefore not signed off in full. It stays
 buildable: ``make`` still builds r09 byte for byte. At release 1.0.1
 ``make signoff`` built r09 to GDS, ran the whole sign-off on ``lre`` and
 then ``make checks`` and the routed equivalence, which ``make
 signoff-lre`` does now.
 
-7.2 Results against the targets
+8.2 Results against the targets
 -------------------------------
 
 The table below gives each target of the specification against the
@@ -853,7 +949,7 @@ The macros have a typical timing view only, so every figure through
 them is an estimate, and so are power and drop, which rest on the macro
 powers that the specification gives.
 
-7.3 Clock tree and worst paths
+8.3 Clock tree and worst paths
 ------------------------------
 
 Insertion delay and skew per mode are in the table below, from run r09,
@@ -889,7 +985,7 @@ The flow's ECO stage keeps 12 ps of hold in hand on the extracted
 wires, so that the chip's flat timing, which has read a block's hold 4
 to 6 ps worse than the block alone, still leaves about 7 ps.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 ``signoff/pending`` holds the row ``lre/walker_superseding_age`` for
@@ -903,13 +999,13 @@ a core reset. The message model with wrapping sequence numbers found it
 (section 5.3 of the model notes). No run can reach 2^31 records, so
 ``make walker-age`` forces the aged number in the ``conflicts`` run and
 fails on the frozen walker (section 2.6 of the testbench notes). The
-walker ECO of release 1.1 closes it (section 6.4), and the RTL of
+walker ECO of release 1.1 closes it (section 7.4), and the RTL of
 release 1.2 has the same fix.
 
-The known limits of release 1.1 in section 6.8 that do not concern the
+The known limits of release 1.1 in section 7.8 that do not concern the
 ECO hold for release 1.0.1 too.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit 8a3de87, on run r09, judged by the configuration
@@ -931,8 +1027,8 @@ checkout (``make synth final gds``, then ``make checks eqcheck-routed``,
 the steps of ``make signoff`` ahead of and after the sign-off command)
 gave the synthesized netlist, the routed netlist and the DEF of r09 byte
 for byte, a GDS that differs only in its time stamps, and passed every
-own check. Its results are those of section 7.2.
+own check. Its results are those of section 8.2.
 
 The walker fault that the wrap verification of release 1.0.1 found
-(section 7.4) is in the RTL of release 1.0 too, since release 1.0.1
+(section 8.4) is in the RTL of release 1.0 too, since release 1.0.1
 changes no file of the RTL.

@@ -53,6 +53,11 @@ r13  c48df64, variant  synthesis                -594.8 (ideal)  -14,310   n/a   
 r13  c48df64, variant  placement                -613.5          -1,220    n/a        n/a       n/a  n/a            n/a
 r13  c48df64, variant  clock tree and repair    -613.5          -1,220    -17.1      n/a       n/a  n/a            n/a
 r13  c48df64, variant  global route, stopped    -613.9          -1,525    +0.6       59        n/a  n/a            n/a
+r14  c48df64, eco3     synthesis                -124.3 (ideal)  -19,223   n/a        n/a       n/a  83,405         n/a
+r14  c48df64, eco3     placement                +31.0           0         n/a        n/a       n/a  n/a            61.33%
+r14  c48df64, eco3     clock tree and repair    +4.8            0         +5.1       n/a       n/a  n/a            n/a
+r14  c48df64, eco3     global route             +22.9           0         +10.7      2         n/a  n/a            n/a
+r14  c48df64, eco3     routed, ECO, extracted   +26.8           0         +14.6      2         0    96,447         62.29%
 ===  ================  =======================  ==============  ========  =========  ========  ===  =============  ===========
 
 The layout of r03 was made from a copy of a netlist synthesized from the
@@ -127,3 +132,12 @@ byte. Its whole sign-off run with ``--record`` and the release run of
 release 1.3, ``make signoff RELEASE=1`` from a clean checkout of commit
 383f78a, which rebuilt r09 and r12 byte for byte, ended in SIGNOFF
 PASS.
+
+Run r14 is the respin of release 1.4: ``rtl/`` with the three patches of
+``eco/`` (``eco3`` in the table), the third holding the AHB slave's
+request to the core until the fabric synchronizer releases, taken
+through the same flow into ``build/respin`` on r09's floorplan and pins.
+Its record is ``r14_release_window.rst``. Its ECO stage was run twice:
+the first left twelve ``fg_req_*`` inputs joined straight to logic,
+which sign-off's electrical check failed, and the stage now buffers such
+ports again. The last row is from the second, which changed no slack.

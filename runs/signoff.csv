@@ -61,16 +61,16 @@ lre_respin,bench_replay_share_pace_4000,0.704
 lre_respin,bench_shortest_core_phase_ps,416.7
 lre_respin,bench_workload_end_ns,8083
 lre_respin,bench_workload_start_ns,3082.6
-lre_respin,cell_area_um2,14647.2
+lre_respin,cell_area_um2,14555.8
 lre_respin,core_area_um2,45416.8
 lre_respin,die_area_um2,47327.8
-lre_respin,excepted_endpoints,1232
+lre_respin,excepted_endpoints,1240
 lre_respin,exceptions,28
-lre_respin,hold_slack_ns,0.012885
+lre_respin,hold_slack_ns,0.013602
 lre_respin,max_delays_ns,0.8333
 lre_respin,period_ns,0.8333
-lre_respin,power_mw,279.574
-lre_respin,setup_slack_ns,0.011546
-lre_respin,synth_cells,83880
-lre_respin,timed_endpoints,126558
-lre_respin,wire_length_um,886623
+lre_respin,power_mw,279.844
+lre_respin,setup_slack_ns,0.034145
+lre_respin,synth_cells,83405
+lre_respin,timed_endpoints,126555
+lre_respin,wire_length_um,907708
