@@ -190,8 +190,12 @@ Line and branch coverage         90%                 99.56%, 99.09%
 ===============================  ==================  ====================================
 
 The release run of release 1.4, ``make signoff RELEASE=1`` from a clean
-checkout of the release commit as one command, has not been made yet,
-so release 1.4 is not yet signed off.
+checkout of commit 604c663 as one command, rebuilt r09 and r14 byte for
+byte (MD5 ``3080a4fb...`` and ``14ec5b4d...``, ``e31ea254...`` and
+``5cf1cbc7...``), and the sign-off command ended in **SIGNOFF PASS**
+with 30 groups passed and all 27 recorded figures matched. The respin's
+own checks and both proofs passed beside it, so the target ended in
+``make signoff: PASS`` after 1 hour. Release 1.4 is signed off.
 
 5 Release 1.3
 =============

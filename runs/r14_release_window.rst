@@ -295,7 +295,30 @@ AHB runs at ``hresetn``            fail          two pass,     pass
 Sign-off verdict, record run       PASS          PASS          PASS
 =================================  ============  ============  =============
 
-8 Not run or not judged
+8 Release run
+=============
+
+``make signoff RELEASE=1`` ran as one command from a clean checkout of
+commit 604c663, the release commit, in its own build folder with an
+empty home folder. It rebuilt r09 and r14 side by side, and both routed
+netlists and DEFs equal the ones above byte for byte (r09
+``3080a4fb...`` and ``14ec5b4d...``, r14 ``e31ea254...`` and
+``5cf1cbc7...``). The sign-off command with ``--release -j 10`` ended in
+**SIGNOFF PASS**, with ``make respin-checks``, ``make
+respin-eqcheck-routed`` and ``make eco-eqcheck`` passing beside it, and
+the target ended in ``make signoff: PASS`` after 59 minutes 49 seconds.
+The last lines of the command's log:
+
+.. code-block:: text
+
+   PASS  sdc          32 of 32 items passed, 2626 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS lre_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+9 Not run or not judged
 =======================
 
 DRC ran on the windows that sign-off draws, not the whole die, and the

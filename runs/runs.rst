@@ -141,3 +141,6 @@ Its record is ``r14_release_window.rst``. Its ECO stage was run twice:
 the first left twelve ``fg_req_*`` inputs joined straight to logic,
 which sign-off's electrical check failed, and the stage now buffers such
 ports again. The last row is from the second, which changed no slack.
+Its whole sign-off run with ``--record`` and the release run of release
+1.4, ``make signoff RELEASE=1`` from a clean checkout of commit 604c663,
+which rebuilt r09 and r14 byte for byte, ended in SIGNOFF PASS.
